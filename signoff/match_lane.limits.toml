@@ -1,0 +1,31 @@
+# Match lane partition: limits of the specification
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_64x256 = 2.5
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.937
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+period_ns = 0.937
+uncertainty_ns = [0.008, 0.028]
