@@ -1,0 +1,194 @@
+.. ===========================================================================
+.. design_review.rst -- review findings and their coverage
+.. ===========================================================================
+
+=========================
+Design Review of the Plan
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across the partition boundary,
+the clock and reset plans, and the hazards of the load, read and table
+paths. Every finding below was shown by a failing case, and the plan was
+fixed before the RTL was written. No requirement was eased.
+
+The table below lists each finding with its severity, the fix and the test
+or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A load accepted at edge a reached its bank at a+2, and a read command
+       registered at a also reached the bank at a+2. The sequencer saw the
+       load only after committing the read, so both hit one single-port
+       bank on the load-and-compare workload.
+     - serious
+     - A second lane write register moves the write to a+3. The sequencer
+       registers each load's tag at a and plans the macro edge a+3 together
+       with the read it registers at a+1. Only the sequencer starts an SRAM
+       access.
+     - ``+test=offsets`` (load and read on one bank and one beat at offsets
+       -3 to +3), the lane assertion that no bank sees a read and a write at
+       one edge
+   * - R2
+     - With ``result_ready`` low for one cycle, a repeat read in the lane
+       read the next beat, and the repeat fell on banks that loads were
+       writing.
+     - serious
+     - No read is repeated in a lane. Beats whose edge-4 capture is blocked
+       are cancelled and issued again by the sequencer through the bank
+       check.
+     - ``+test=backpressure`` (single-cycle, long and random stalls during
+       a load stream, checked beat by beat)
+   * - R3
+     - A hold that froze the top one edge before the lanes made the running
+       state skip one beat and apply the next twice, so a match straddling
+       a beat boundary was lost.
+     - serious
+     - The sequencer takes the first copy of the hold. The lanes, the
+       running state, the first-match tracking and the queue's write side
+       take a copy registered one edge later.
+     - ``+test=backpressure`` (a stall at each beat position of a MATCH
+       that straddles a lane and a beat boundary)
+   * - R4
+     - ``result_ready`` reaching 2,048 output enables in its own cycle left
+       about -100 ps with a clock gate at the slow corner.
+     - serious
+     - A small output queue whose writes use registered state only.
+       ``result_ready`` reaches only the read pointer and the valid flags.
+     - placed slow-corner timing report of the ``result_ready`` and read
+       pointer paths in runs/
+   * - R5
+     - A toggle-flag crossing wiped the core table after an odd number of
+       updates when the ring domain was reset alone, and a core reset
+       sampled the shadow without a synchronized enable.
+     - serious
+     - A four-phase request and acknowledge handshake with a synchronizer
+       each way. The shadow is stable while the handshake is busy. A core
+       reset asks for a copy through a second request.
+     - ``+test=resets``, the sign-off crossings check
+   * - R6
+     - With bank = beat[1:0], one-beat records loaded at beat 0 and read in
+       register order all used bank 0 and waited behind the loads.
+     - moderate
+     - Bank = (beat + register) mod 4, word = {register, beat[2]}.
+     - ``+test=records``
+   * - R7
+     - A bank select registered at edge 2 belonged to the next beat when
+       the previous read was multiplexed at edge 4. The kit's macro models
+       OR a write into the old word, so a reloaded register read back the
+       OR of both loads.
+     - minor
+     - The bank select travels with its beat to edge 3. The project's macro
+       model replaces the word and gives unknown data except in the cycle
+       after a read.
+     - every multi-beat run, the reload case of ``+test=offsets``
+   * - R8
+     - At the fast corner a lane result register clocked 30 ps early and a
+       top register 30 ps late needed 90 ps of hold on each of 4,096 bus
+       bits.
+     - moderate
+     - A lane's boundary registers and the top registers facing them are
+       clocked within 10 ps of each other. Hold buffers are counted in the
+       top's estimate.
+     - flat timing across the hierarchy at the fast corner
+   * - R9
+     - The carry budget left out lane-to-lane skew, clock OCV and scan-flop
+       setup. The class operands ran 850 um from a table at the west end.
+     - minor
+     - Budgets recomputed with those terms. The core class table sits at
+       the center of the south band.
+     - placed slow-corner report of the carry path and class operands in
+       runs/
+   * - R10
+     - A 16-bit lane summary, as planned, has 13 bits that no input can
+       change: q0 is always active and every other state is entered only
+       from the one below, so after three bytes the product's columns for
+       q1 to q3 are zero. Synthesis removes those registers and leaves
+       constant outputs on the hardened lane.
+     - minor
+     - The summary is the lane's end state (q1 to q3 after byte 31). The
+       carry-in of lane i is the end state of lane i-1, lane 0 takes the
+       running state, and the next running state is the end state of
+       lane 7. The match function is unchanged.
+     - ``+test=workload`` and ``+test=backpressure`` (matches across every
+       lane boundary and across beats)
+
+2 Second review
+===============
+
+A second reading of the plan gave the cases in the table below. Each held
+for the plan as first written, and each was fixed in the specification
+before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A hold that froze the first-match tracking kept ``match_valid``
+       high, so the scalar pipeline, which has no ready signal, took one
+       index many times.
+     - serious
+     - ``match_valid`` is set only at the edge at which the operation's
+       last beat leaves the lanes, and cleared at every other edge.
+     - ``+test=backpressure`` (exactly one ``match_valid`` cycle per MATCH
+       and FIND under stalls at every beat position)
+   * - S2
+     - Loads to v0, v4, v8 and v12 against compares of v16 to v19 collided
+       again at every new register, because the bank skew changes with the
+       register: 8 beats in 9 cycles, 243 GB/s.
+     - serious
+     - A two-entry write buffer in each lane. On a collision the read goes
+       ahead and the load waits in the buffer. A read waits only when the
+       buffer is full or its beat has a load not yet written.
+     - ``+test=collide`` (``FIGURE collide_beats_per_cycle``)
+   * - S3
+     - After a core reset, operations were accepted before the table copy
+       had returned from the ring domain, and compared against no table.
+     - serious
+     - ``issue_ready`` stays low after a core reset until the copy is
+       loaded, which also waits for the ring domain to leave reset.
+     - ``+test=resets`` (issue in the first cycle after the reset)
+   * - S4
+     - A table update never took effect under back-to-back operations, or
+       took effect in the middle of an operation whose beats waited on a
+       bank.
+     - serious
+     - With an update waiting, the current operation finishes, no new one
+       starts, the pipeline drains, the table is loaded and operations go
+       on.
+     - ``+test=ring`` (every operation matches one table; the update is
+       not starved)
+   * - S5
+     - An update held behind a busy handshake copied the chain after the
+       master had already shifted on.
+     - moderate
+     - ``ring_update`` copies the chain into a pending register, which
+       moves to the shadow when the handshake is idle. The latest update
+       wins.
+     - ``+test=ring`` (update held while the chain shifts on)
+   * - S6
+     - A ring reset cleared the shadow, so a later core reset loaded a
+       cleared table, and a ring reset during an update could let the core
+       capture a changing shadow.
+     - serious
+     - A ring reset clears the chain, the pending register and the
+       handshake, not the shadow. One ring load is required after
+       power-up.
+     - ``+test=resets`` (ring reset, then core reset, table kept)
