@@ -1,0 +1,101 @@
+# ============================================================================
+# post_cts_repair.tcl -- SRAM clocks rejoined and timing repaired
+# ============================================================================
+
+set block        [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Walks up through the tree's buffers and inverters to the net they hang from
+proc tree_root {net} {
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    set driver [net_driver $net]
+  }
+  return $net
+}
+
+proc distance {iterm x y} {
+  set box [[$iterm getInst] getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clocks onto the register tree
+# ----------------------------------------------------------------------------
+# Each SRAM takes the leaf of its own branch whose buffer stands nearest to
+# its clock pin.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF|^DFF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0} {
+    lappend leaves $net
+  }
+}
+
+foreach {inst_name net_name} $::sram_clock_pins {
+  set iterm    [[$block findInst $inst_name] findITerm $::env(SRAM_CLOCK_PIN)]
+  set branch   [tree_root [$block findNet $net_name]]
+  lassign [$iterm getAvgXY] found x y
+  set best     NULL
+  set best_distance inf
+  foreach leaf $leaves {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || [tree_root $leaf] ne $branch} {
+      continue
+    }
+    set leaf_distance [distance $driver $x $y]
+    if {$leaf_distance < $best_distance} {
+      set best $leaf
+      set best_distance $leaf_distance
+    }
+  }
+  if {$best eq "NULL"} {
+    set best [$block findNet $net_name]
+  }
+  $iterm connect $best
+  utl::info FLW 931 "$inst_name clock on [$best getName]."
+}
+
+# ----------------------------------------------------------------------------
+# Constraints behind the built tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The functional constraints hold scan_en at 0. Freed here, the shift paths
+# between neighbours on a chain get their hold repair too; sign-off's shift
+# mode holds the enable at 1 by its own constraints.
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns

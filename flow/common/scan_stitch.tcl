@@ -1,0 +1,224 @@
+# ============================================================================
+# scan_stitch.tcl -- scan chains stitched by placement
+# ============================================================================
+
+set block        [ord::get_db_block]
+set chains       $::env(SCAN_CHAINS)
+set max_length   $::env(SCAN_MAX_LENGTH)
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Net that the chain starts from: the port's net, or the output of the
+# buffers that the flow put behind the port
+proc chain_source {block port_name} {
+  set port [$block findBTerm $port_name]
+  set net  [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port_name]
+    $port connect $net
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            set net [$output getNet]
+            set moved 1
+          }
+        }
+        break
+      }
+    }
+  }
+  return $net
+}
+
+# Hands the output port over from its tie cell to the chain's last register.
+# A port that the tie drove straight gets a buffer of its own beside it, so
+# that it does not hang on the register's functional net.
+proc chain_sink {block port_name chain_net} {
+  set port   [$block findBTerm $port_name]
+  set load   $port
+  set net    [$port getNet]
+  set driver [driver_of $net]
+  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+        set net  [$iterm getNet]
+      }
+    }
+    set driver [driver_of $net]
+  }
+
+  $load disconnect
+  if {$load eq $port} {
+    set name   [string map {[ _ ] {}} $port_name]_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $output
+    $port connect $output
+
+    set pin  [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x    [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y    [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    $load connect $chain_net
+  }
+
+  if {$driver ne "NULL" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc port_center {block port_name} {
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Index in the list of flops of the one nearest to a port
+proc nearest_flop {block flops port_name} {
+  lassign [port_center $block $port_name] x y
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach flop $flops {
+    set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Index in the list of flops of the one whose output net, with the port
+# added, spans the least wire
+proc nearest_tail {block flops port_name} {
+  lassign [port_center $block $port_name] x y
+  set best 0
+  set best_span inf
+  set index 0
+  foreach flop $flops {
+    set llx $x
+    set lly $y
+    set urx $x
+    set ury $y
+    foreach iterm [[[[lindex $flop 2] findITerm QN] getNet] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set llx [expr {min($llx, [$box xMin])}]
+      set lly [expr {min($lly, [$box yMin])}]
+      set urx [expr {max($urx, [$box xMax])}]
+      set ury [expr {max($ury, [$box yMax])}]
+    }
+    set span [expr {$urx - $llx + $ury - $lly}]
+    if {$span < $best_span} {
+      set best $index
+      set best_span $span
+    }
+    incr index
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Registers by location
+# ----------------------------------------------------------------------------
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+}
+set length       [expr {([llength $flops] + $chains - 1) / $chains}]
+
+if {$length > $max_length} {
+  utl::error FLW 920 "[llength $flops] scan registers need chains of $length, over $max_length."
+}
+
+# ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+# The output budget of scan_out leaves little time after the clock, so each
+# chain ends on the register whose output net reaches its port over the
+# least wire. These are taken first, from all registers.
+set tails {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set index [nearest_tail $block $flops scan_out\[$chain\]]
+  lappend tails [lindex $flops $index]
+  set flops [lreplace $flops $index $index]
+}
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+# Each chain takes a stripe of the die from west to east. It starts on the
+# register of its stripe nearest to its input port, runs north through the
+# west half of the stripe and back south through the east half, and ends on
+# its tail. SDFH has only QN, so every register inverts the shifted data.
+set flops        [lsort -integer -index 0 $flops]
+set stripe_size  [expr {([llength $flops] + $chains - 1) / $chains}]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set stripe [lrange $flops [expr {$chain * $stripe_size}] [expr {($chain + 1) * $stripe_size - 1}]]
+  set middle [lindex $stripe [expr {[llength $stripe] / 2}] 0]
+  set north_bound {}
+  set south_bound {}
+  foreach flop $stripe {
+    if {[lindex $flop 0] < $middle} {
+      lappend north_bound $flop
+    } else {
+      lappend south_bound $flop
+    }
+  }
+  set order [concat \
+    [lsort -integer -increasing -index 1 $north_bound] \
+    [lsort -integer -decreasing -index 1 $south_bound]]
+
+  set first [nearest_flop $block $order scan_in\[$chain\]]
+  set order [concat [list [lindex $order $first]] [lreplace $order $first $first] \
+    [list [lindex $tails $chain]]]
+
+  set net [chain_source $block scan_in\[$chain\]]
+  foreach flop $order {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$inst getName]_scan]
+      $output connect $net
+    }
+  }
+  chain_sink $block scan_out\[$chain\] $net
+
+  utl::info FLW 921 "Scan chain $chain: [llength $order] registers, ending on [[lindex $tails $chain 2] getName]."
+}
+
+global_connect
