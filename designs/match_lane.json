@@ -1,0 +1,85 @@
+{
+  "top": "match_lane",
+  "files": [
+    "rtl/smu_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/lane_banks.sv",
+    "rtl/lane_classify.sv",
+    "rtl/lane_priority.sv",
+    "rtl/lane_read.sv",
+    "rtl/lane_result.sv",
+    "rtl/lane_scan.sv",
+    "rtl/lane_write.sv",
+    "rtl/match_lane.sv",
+    "rtl/sram_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "smu_tb",
+    "files": [
+      "rtl/beat_sequencer.sv",
+      "rtl/lane_carry.sv",
+      "rtl/load_register.sv",
+      "rtl/match_tracker.sv",
+      "rtl/op_queue.sv",
+      "rtl/reset_sync.sv",
+      "rtl/result_queue.sv",
+      "rtl/ring_port.sv",
+      "rtl/string_match_unit.sv",
+      "rtl/sync_cell.sv",
+      "rtl/table_port.sv",
+      "tb/smu_tb_pkg.sv",
+      "tb/smu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=offsets",
+      "+test=ring",
+      "+test=records",
+      "+test=collide",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/match_lane/config.mk",
+    "sdc": [
+      "constraints/match_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/interface.rst",
+      "doc/plan.rst"
+    ]
+  }
+}
