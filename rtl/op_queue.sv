@@ -1,0 +1,77 @@
+// ============================================================================
+// op_queue.sv -- four-entry queue of decoded operations
+// ============================================================================
+
+module op_queue
+  import smu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    table_valid,
+  input  logic                    issue_valid,
+  input  logic [OP_USED_BITS-1:0] issue_op,
+  output logic                    issue_ready,
+  input  logic [1:0]              read_slot,
+  output logic                    read_valid,
+  output logic [OP_USED_BITS-1:0] read_op,
+  input  logic                    release_en,
+  input  logic [1:0]              release_slot
+);
+
+  localparam int ENTRIES = 4;
+
+  logic [OP_USED_BITS-1:0] entry_q [ENTRIES];
+  logic [ENTRIES-1:0]      valid_q;
+  logic [ENTRIES-1:0]      valid_next;
+  logic [1:0]              tail_q;
+  logic                    accept;
+
+  assign accept = issue_valid & issue_ready;
+
+  // Entries
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entry_q[tail_q] <= issue_op;
+    end
+  end
+
+  always_comb begin
+    valid_next = valid_q;
+    if (release_en) begin
+      valid_next[release_slot] = 1'b0;
+    end
+    if (accept) begin
+      valid_next[tail_q] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+      tail_q  <= '0;
+    end else begin
+      valid_q <= valid_next;
+      tail_q  <= tail_q + 2'(accept);
+    end
+  end
+
+  // Issue ready
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_ready <= 1'b0;
+    end else begin
+      issue_ready <= table_valid & ~&valid_next;
+    end
+  end
+
+  // Read port
+  assign read_valid = valid_q[read_slot];
+  assign read_op    = entry_q[read_slot];
+
+  // Assertions
+  assert property (@(posedge clk) disable iff (rst) accept |-> !valid_q[tail_q]);
+  assert property (@(posedge clk) disable iff (rst) release_en |-> valid_q[release_slot]);
+  assert property (@(posedge clk) disable iff (rst)
+    release_en |-> (&valid_q ? release_slot == tail_q : !valid_q[release_slot - 2'd1]));
+
+endmodule
