@@ -46,11 +46,15 @@ module table_port
     end
   end
 
+  // The copy request rises only once the core is out of reset, so that a
+  // ring update made during the reset is sent ahead of the old shadow.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      copy_req <= 1'b1;
+      copy_req <= 1'b0;
     end else if (take) begin
       copy_req <= 1'b0;
+    end else if (~loaded) begin
+      copy_req <= 1'b1;
     end
   end
 

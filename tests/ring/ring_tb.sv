@@ -231,8 +231,8 @@ module ring_tb;
       fail("core", "class table written without a take");
     end
 
-    if (pre_rst && !copy_req) begin
-      fail("core", "copy request low in core reset");
+    if (pre_rst && copy_req) begin
+      fail("core", "copy request high in core reset");
     end
     if (core_rst && table_valid) begin
       fail("core", "table valid in core reset");
