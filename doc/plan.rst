@@ -106,10 +106,19 @@ and each bank sees at most one of them.
 3.4 Hold
 --------
 
-The result output queue holds six entries. ``result_ready`` reaches only its
-read pointer and valid flags. Its write side takes a beat only into an entry
-that was free at the previous edge. When the free entries fall to the
-number of beats that can still arrive, the hold is raised. The beat
+The result output queue holds four entries. ``result_ready`` reaches only
+the read pointers and the valid flag. Each lane slice of the queue has its
+own copy of the read pointer, so that no pointer drives more than 256
+output bits. The write side takes a beat only into an entry that was free
+at the previous edge.
+
+The hold register is set at edge h from the fill level after edge h-1, and
+the lanes' copy follows at h+1, so the beats at edges 8 and 9 still enter
+the queue at h and h+1. The hold latency is therefore two beats. Two more
+entries keep one beat per cycle with ``result_ready`` high, one shown on the
+port while the next is written, which gives a depth of four. The hold is
+raised when two or fewer entries are free and lasts at least two cycles, so
+that the beats it cancels are always the two newest. The beat
 sequencer takes the first copy of the hold and issues no read while it is
 high. The lanes' edge-4 to edge-9 registers, the running state, the
 first-match tracking and the output queue's write side take a copy
