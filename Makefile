@@ -9,8 +9,9 @@ PLATFORM_DIR     := build/platform/asap7
 PLATFORM_DONE    := build/platform/asap7.done
 PLATFORM_STAMP   := build/platform/asap7.sum
 
-.PHONY: all setup lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds \
-        lane-image lane-timing clean-lane FORCE
+.PHONY: all setup lane lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-gds \
+        lane-views lane-image lane-final-image lane-timing lane-timing-cts lane-timing-grt \
+        lane-timing-final clean-lane FORCE
 
 all: lane-place
 
@@ -66,6 +67,7 @@ lane-synth:     $(LANE_NETLIST)
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place:     $(LANE_RESULTS)/3_place.odb
 lane-cts:       $(LANE_RESULTS)/4_cts.odb
+lane-grt:       $(LANE_RESULTS)/5_1_grt.odb
 lane-route:     $(LANE_RESULTS)/5_route.odb
 lane-gds:       $(LANE_RESULTS)/6_final.gds
 
@@ -103,46 +105,265 @@ $(LANE_STAMPS)/place.sum: $(LANE_CONFIG) $(LANE_PLACE_HOOKS) FORCE
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_STAMPS)/place.sum
 	$(call lane_flow,do-place)
 
-lane-timing: $(LANE_DIR)/reports/place_timing.rpt
-
-$(LANE_DIR)/reports/place_timing.rpt: $(LANE_RESULTS)/3_place.odb flow/common/report_timing.tcl
-	@mkdir -p $(@D)
-	STAGE_ODB=$(abspath $<) STAGE_SDC=$(abspath $(LANE_RESULTS)/3_place.sdc) \
-	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) REPORT_CORNER=slow \
-	  $(call pnr_script,flow/common/report_timing.tcl) > $@
-
 # ----------------------------------------------------------------------------
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
+# Global routing is judged before the detailed route, which starts from its
+# saved database.
 $(LANE_STAMPS)/cts.sum: $(LANE_CONFIG) $(LANE_CTS_HOOKS) FORCE
 	$(content_stamp)
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts.sum
 	$(call lane_flow,do-cts)
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
-	$(call lane_flow,do-route)
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
+	$(call lane_flow,do-5_1_grt)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(call lane_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	$(call lane_flow,do-finish do-gds)
 
 # ----------------------------------------------------------------------------
-# Picture of the placed lane
+# Timing reports of the saved stages
 # ----------------------------------------------------------------------------
-lane-image: $(LANE_DIR)/$(LANE)_place.png
+# reports/STAGE_CORNER.rpt: one corner, the committed constraints and the
+# stage's own parasitics
+LANE_REPORTS     := $(LANE_DIR)/reports
+LANE_STAGE_place := 3_place
+LANE_STAGE_cts   := 4_cts
+LANE_STAGE_grt   := 5_1_grt
+LANE_STAGE_final := 6_final
+LANE_WIRES_place := placement
+LANE_WIRES_cts   := placement
+LANE_WIRES_grt   := global_routing
+LANE_WIRES_final := $(abspath $(LANE_RESULTS))/6_final.spef
+LANE_TREE_place  := 0
+
+lane-timing:       $(LANE_REPORTS)/place_slow.rpt
+lane-timing-cts:   $(LANE_REPORTS)/cts_slow.rpt $(LANE_REPORTS)/cts_fast.rpt
+lane-timing-grt:   $(LANE_REPORTS)/grt_slow.rpt $(LANE_REPORTS)/grt_fast.rpt
+lane-timing-final: $(foreach corner,slow typical fast,$(LANE_REPORTS)/final_$(corner).rpt)
+
+define lane_report
+$(LANE_REPORTS)/$(1)_$(2).rpt: $(LANE_RESULTS)/$(LANE_STAGE_$(1)).odb $(LANE_SDC) \
+                               flow/common/report_timing.tcl flow/common/read_corner.tcl
+	@mkdir -p $$(@D)
+	STAGE_ODB=$$(abspath $$<) STAGE_SDC=$$(abspath $(LANE_SDC)) STAGE_WIRES=$(LANE_WIRES_$(1)) \
+	STAGE_TREE=$(or $(LANE_TREE_$(1)),1) PLATFORM_DIR=$$(abspath $(PLATFORM_DIR)) REPORT_CORNER=$(2) \
+	  $$(call pnr_script,flow/common/report_timing.tcl) > $$@
+endef
+
+$(foreach stage,place cts grt final,$(foreach corner,slow typical fast,\
+  $(eval $(call lane_report,$(stage),$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+# One Liberty view a corner, each from a session with that corner alone.
+# The constraints go without their driving cells, which the timing model
+# would count into every arc.
+LANE_VIEWS       := $(LANE_DIR)/views
+LANE_VIEW_SDC    := $(LANE_DIR)/$(LANE)_views.sdc
+LANE_FINAL       := $(LANE_RESULTS)/6_final
+
+lane-views: $(LANE_VIEWS)/$(LANE).lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/$(LANE)_$(corner).lib)
+
+$(LANE_VIEW_SDC): $(LANE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_VIEWS)/$(LANE)_%.lib: $(LANE_FINAL).gds $(LANE_VIEW_SDC) flow/common/write_timing_view.tcl \
+                             flow/common/read_corner.tcl
+	@mkdir -p $(@D)
+	STAGE_ODB=$(abspath $(LANE_FINAL).odb) STAGE_SPEF=$(abspath $(LANE_FINAL).spef) \
+	VIEW_SDC=$(abspath $(LANE_VIEW_SDC)) VIEW_LIBRARY=$(LANE)_$* VIEW_CELL=$(LANE) \
+	LIB_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) REPORT_CORNER=$* \
+	  $(call pnr_script,flow/common/write_timing_view.tcl) > $(@:.lib=.log) 2>&1 \
+	  || (tail -20 $(@:.lib=.log); exit 1)
+
+$(LANE_VIEWS)/$(LANE).lef: $(LANE_FINAL).gds flow/common/write_abstract.tcl
+	@mkdir -p $(@D)
+	STAGE_ODB=$(abspath $(LANE_FINAL).odb) LEF_OUT=$(abspath $@) \
+	  $(call pnr_script,flow/common/write_abstract.tcl) > $(@:.lef=.log) 2>&1 \
+	  || (tail -20 $(@:.lef=.log); exit 1)
+
+# ----------------------------------------------------------------------------
+# Pictures of the placed and the routed lane
+# ----------------------------------------------------------------------------
+lane-image:       $(LANE_DIR)/$(LANE)_place.png
+lane-final-image: $(LANE_DIR)/$(LANE)_final.png
 
 $(LANE_DIR)/$(LANE)_place.def: $(LANE_RESULTS)/3_place.odb flow/common/write_def.tcl
 	STAGE_ODB=$(abspath $<) DEF_OUT=$(abspath $@) \
 	  $(call pnr_script,flow/common/write_def.tcl) > $(@:.def=.def.log) 2>&1
 
-$(LANE_DIR)/$(LANE)_place.png: $(LANE_DIR)/$(LANE)_place.def flow/common/save_image.tcl
+$(LANE_DIR)/$(LANE)_%.png: $(LANE_DIR)/$(LANE)_%.def flow/common/save_image.tcl
 	DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
 	LEF_FILES="$(foreach macro,$(LANE_MACROS),$(abspath $(PLATFORM_DIR))/lef/$(macro).lef)" \
+	IMAGE_WIRES=$(if $(filter final,$*),1,0) \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/common/save_image.tcl \
 	  > $(@:.png=.png.log) 2>&1
+
+$(LANE_DIR)/$(LANE)_final.def: $(LANE_FINAL).gds
+	cp $(LANE_FINAL).def $@
 
 # ----------------------------------------------------------------------------
 # Cleaning
 # ----------------------------------------------------------------------------
 clean-lane:
 	rm -rf $(LANE_DIR)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Each step runs in a make call of its own, so that a failing step stops no
+# other, and the last line counts the steps that passed and failed.
+include tools/equiv.mk
+ifeq ($(filter %/top.mk,$(MAKEFILE_LIST)),)
+-include flow/string_match_unit/top.mk
+endif
+
+PYTHON           ?= python3
+CI_DIR           := build/ci
+CI_THREADS       ?= 4
+CI_STEPS         := ci-lane-place ci-equiv ci-early-lane ci-early-top \
+                    ci-floorplan-lane ci-floorplan-top ci-bench-top ci-bench-lane
+
+LANE_PLACE_ODB   := $(LANE_RESULTS)/3_place.odb
+LANE_PLACE_DEF   := $(LANE_DIR)/$(LANE)_place.def
+LANE_MODE_SDCS   := constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc
+LANE_MACRO_LIBS   = $(foreach macro,$(LANE_MACROS),$(abspath $(PLATFORM_DIR))/lib/NLDM/$(macro).lib)
+CI_LANE_VIEWS    := $(CI_DIR)/lane_views
+CI_TOP_DEF       := $(CI_DIR)/string_match_unit_place.def
+
+.PHONY: ci ci-bench ci-bench-top ci-bench-lane ci-lane-place ci-equiv ci-early ci-early-lane \
+        ci-early-top ci-floorplan ci-floorplan-lane ci-floorplan-top ci-top-synth ci-top-place \
+        ci-top-flow lane-check-placement
+
+ci:
+	@rm -rf $(CI_DIR)/steps
+	@mkdir -p $(CI_DIR)/steps
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory THREADS=$(CI_THREADS) $$step > $(CI_DIR)/steps/$$step.log 2>&1; then \
+	    status=passed; \
+	  else \
+	    status=failed; \
+	  fi; \
+	  echo "$$step $$status $$(( $$(date +%s) - start ))" >> $(CI_DIR)/steps/results.txt; \
+	  echo "---- $$step $$status, last lines of $(CI_DIR)/steps/$$step.log"; \
+	  tail -15 $(CI_DIR)/steps/$$step.log; \
+	done
+	@$(PYTHON) scripts/ci_summary.py $(CI_DIR)/steps/results.txt $(CI_DIR)/steps/count.txt
+
+# ----------------------------------------------------------------------------
+# Bench, mutants and design rules of both levels
+# ----------------------------------------------------------------------------
+# The lane is tested where it stands, by the top's bench.
+ci-bench: ci-bench-top ci-bench-lane
+
+ci-bench-top:
+	signoff run signoff/string_match_unit.toml --only lock,design,bench,mutants \
+	  -j $(THREADS) --out $(CI_DIR)/signoff/string_match_unit
+
+ci-bench-lane:
+	signoff run signoff/match_lane.toml --only lock,design \
+	  -j $(THREADS) --out $(CI_DIR)/signoff/match_lane
+
+# ----------------------------------------------------------------------------
+# Lane through placement, held to its constraints, macros and supplies
+# ----------------------------------------------------------------------------
+ci-lane-place: $(LANE_PLACE_DEF)
+	@$(MAKE) --no-print-directory lane-check-placement
+
+# Reads the placed database as it stands, without remaking it
+lane-check-placement:
+	@mkdir -p $(CI_DIR)/lane
+	@status=0; \
+	for sdc in $(LANE_MODE_SDCS); do \
+	  log=$(CI_DIR)/lane/check_placement.$$(basename $$sdc .sdc).log; \
+	  PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) MACRO_LIBS="$(LANE_MACRO_LIBS)" \
+	  STAGE_ODB=$(abspath $(LANE_PLACE_ODB)) CHECK_SDC=$$sdc \
+	    $(call pnr_script,scripts/check_placement.tcl) > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $$log || { echo "FAIL: no verdict in $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Placed lane against its RTL
+# ----------------------------------------------------------------------------
+ci-equiv: $(LANE_PLACE_ODB)
+	@mkdir -p $(CI_DIR)/equiv
+	$(call placed_netlist,$(LANE_PLACE_ODB),$(CI_DIR)/equiv/$(LANE)_place.v) \
+	  > $(CI_DIR)/equiv/$(LANE)_netlist.log 2>&1
+	$(call prove_placed,$(LANE),$(CI_DIR)/equiv/$(LANE),$(CI_DIR)/equiv/$(LANE)_place.v,\
+	  $(LANE_DIR)/synth/stages,$(LANE_RTL),$(LANE_MACROS),clk)
+
+# ----------------------------------------------------------------------------
+# Early sign-off: the placed lane, the synthesized top
+# ----------------------------------------------------------------------------
+ci-early: ci-early-lane ci-early-top
+
+ci-early-lane: $(LANE_PLACE_DEF)
+	signoff run signoff/$(LANE).toml --early $(LANE_PLACE_DEF) \
+	  -j $(THREADS) --out $(CI_DIR)/signoff/$(LANE).early
+
+ci-early-top: ci-top-synth
+	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST) \
+	  -j $(THREADS) --out $(CI_DIR)/signoff/$(TOP).early
+
+# ----------------------------------------------------------------------------
+# The top over views of the placed lane
+# ----------------------------------------------------------------------------
+# The lane's own views come from its routed layout, which CI does not build,
+# so the top is synthesized and placed here over views of the placed lane.
+# LANE_VIEWS also names the targets of the lane's own view rules, so -o keeps
+# the top's make call from rebuilding these through them.
+CI_VIEW_FILES    := $(CI_LANE_VIEWS)/$(LANE).lef $(CI_LANE_VIEWS)/$(LANE)_slow.lib \
+                    $(CI_LANE_VIEWS)/$(LANE)_fast.lib
+CI_TOP_MAKE       = $(MAKE) --no-print-directory LANE_VIEWS=$(CI_LANE_VIEWS) \
+                      $(addprefix -o ,$(CI_VIEW_FILES))
+
+$(CI_LANE_VIEWS)/$(LANE)_%.lib: $(LANE_PLACE_ODB) scripts/placed_views.tcl $(LANE_SDC)
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) MACRO_LIBS="$(LANE_MACRO_LIBS)" \
+	STAGE_ODB=$(abspath $(LANE_PLACE_ODB)) VIEW_SDC=$(LANE_SDC) VIEW_CORNER=$* \
+	VIEW_DIR=$(abspath $(@D)) \
+	  $(call pnr_script,scripts/placed_views.tcl) > $(@:.lib=.log) 2>&1 \
+	  || (tail -20 $(@:.lib=.log); exit 1)
+
+$(CI_LANE_VIEWS)/$(LANE).lef: $(CI_LANE_VIEWS)/$(LANE)_slow.lib
+	@test -s $@ || { echo "FAIL: $@ was not written"; exit 1; }
+
+ci-top-flow:
+	@test -n "$(TOP_NETLIST)" || { echo "FAIL: the top's flow, flow/string_match_unit/top.mk, is missing"; exit 1; }
+
+ci-top-synth: ci-top-flow $(CI_VIEW_FILES)
+	$(CI_TOP_MAKE) top-synth
+
+ci-top-place: ci-top-synth
+	$(CI_TOP_MAKE) top-place
+	STAGE_ODB=$(abspath $(TOP_RESULTS)/3_place.odb) DEF_OUT=$(abspath $(CI_TOP_DEF)) \
+	  $(call pnr_script,flow/common/write_def.tcl) > $(CI_TOP_DEF).log 2>&1
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan, Vt and channel targets
+# ----------------------------------------------------------------------------
+ci-floorplan: ci-floorplan-lane ci-floorplan-top
+
+ci-floorplan-lane: $(LANE_PLACE_DEF)
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py $(LANE) $(LANE_PLACE_DEF) $(LANE_CONFIG) \
+	  --platform $(PLATFORM_DIR) || status=1; \
+	$(PYTHON) scripts/check_vt_share.py $(LANE_PLACE_DEF) || status=1; \
+	exit $$status
+
+ci-floorplan-top: ci-top-place
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py $(TOP) $(CI_TOP_DEF) $(TOP_CONFIG) --platform $(PLATFORM_DIR) \
+	  --set LANE_VIEW_DIR=$(abspath $(CI_LANE_VIEWS)) || status=1; \
+	$(PYTHON) scripts/check_channels.py $(CI_TOP_DEF) --lef $(CI_LANE_VIEWS)/$(LANE).lef || status=1; \
+	$(PYTHON) scripts/check_vt_share.py $(CI_TOP_DEF) || status=1; \
+	exit $$status

@@ -54,7 +54,7 @@ set_input_delay  {*}$core -max 490 [get_ports wr_data*]
 set_input_delay  {*}$core -min 0   [get_ports wr_data*]
 
 # Class table
-set_input_delay  {*}$core -max 390 [get_ports class_table*]
+set_input_delay  {*}$core -max 570 [get_ports class_table*]
 set_input_delay  {*}$core -min 0   [get_ports class_table*]
 
 # Carry across lanes
@@ -74,3 +74,8 @@ set_input_delay  {*}$core -max 780 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
 set_output_delay {*}$core -max 760 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
+
+# The scan inputs reach only the SI pins of scan flops, whose enable is held
+# at 0 above, so no functional edge captures them: their setup goes
+# unchecked here and their hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]

@@ -60,6 +60,8 @@ L, output   1.05 x (clock to output + gated clock + lane wire)
 ==========  =====================================================================
 
 The lane's registers lie at most 150 um from its pins (60 ps of wire).
+The lane registers ``class_table`` at its pins, so the range compare behind
+the table copy is a path inside the lane and takes no share of the budget.
 The lane's output registers are clocked behind the hold clock gates, which
 adds about 30 ps to their clock. The hold copy and the reset reach the
 enables of those gates, whose clock runs about 60 ps ahead of the mean
@@ -80,9 +82,9 @@ Ports                          Far end                                          
 ``rst``                        core reset synchronizer, inverter and three      380   194   335   550
                                buffer levels, 450 um
 ``wr_data``                    load register just north of the lane, 150 um     170   105   634   490
-``class_table``                core class table, center of the south band,      328   462   119   390
-                               450 um, one buffer level; in the lane a fan-out
-                               of 64 (two levels) and the range compare
+``class_table``                core class table, center of the south band,      328   105   476   570
+                               450 um, one buffer level; in the lane the
+                               table copy register
 ``carry_in``                   running state through the first-beat select,     323   105   481   560
                                450 um; or the previous lane's ``end_state``,
                                120 um
@@ -116,7 +118,9 @@ lane is reached by 485 ps, within its ``carry_in`` budget of 560 ps.
 
 Each lane's scan chains run straight to the top's scan pins. In mode
 ``func`` the scan inputs reach only scan flops whose enable is held low, so
-their budget has no path to bound. The ``scan_out`` budget leaves the lane
+their budget has no path to bound. The functional constraints check no
+setup from them and keep their hold check at 0, which the hold buffers
+behind each input meet. The ``scan_out`` budget leaves the lane
 131 ps of its own, which holds only when each chain ends on a flop placed at
 its pin.
 

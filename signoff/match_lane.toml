@@ -64,7 +64,7 @@ driver   = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name     = "class_table"
 modes    = ["func"]
-input_ns = [0.0, 0.390]
+input_ns = [0.0, 0.570]
 driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -127,3 +127,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the chains; the RTL ties the scan outputs low"
+
+# ============================================================================
+# Faults of the project's own checks
+# ============================================================================
+[[fault]]
+name    = "sram_turned"
+build   = "python3 tests/faults/turn_sram.py build/match_lane/results/asap7/match_lane/base/6_final.def"
+command = "python3 scripts/check_floorplan.py match_lane build/match_lane/results/asap7/match_lane/base/6_final.def flow/match_lane/config.mk --only sram_orientation"
+says    = "FAIL sram_orientation"
+needs   = ["build/match_lane/results/asap7/match_lane/base/6_final.def"]
+
+[[fault]]
+name    = "scan_input_open"
+build   = "python3 tests/faults/cut_chain.py build/match_lane/results/asap7/match_lane/base/6_final.def"
+command = "python3 scripts/check_floorplan.py match_lane build/match_lane/results/asap7/match_lane/base/6_final.def flow/match_lane/config.mk --only scan_chains"
+says    = "FAIL scan_chains"
+needs   = ["build/match_lane/results/asap7/match_lane/base/6_final.def"]
+
+[[fault]]
+name    = "slvt_over_limit"
+build   = "python3 tests/faults/slvt_cells.py build/match_lane/results/asap7/match_lane/base/6_final.def"
+command = "python3 scripts/check_vt_share.py build/match_lane/results/asap7/match_lane/base/6_final.def"
+says    = "FAIL: SLVT share"
+needs   = ["build/match_lane/results/asap7/match_lane/base/6_final.def"]
+
+[[fault]]
+name    = "constraint_on_nothing"
+build   = "cat tests/faults/unmatched_constraint.sdc >> constraints/match_lane.func.sdc"
+command = "make --no-print-directory lane-check-placement"
+says    = "FAIL: constraints/match_lane.func.sdc"
+needs   = ["build/match_lane/results/asap7/match_lane/base/3_place.odb",
+           "build/platform/asap7/lib/NLDM/*_SS_*"]

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -30,16 +31,30 @@ proc tree_root {net} {
   return $net
 }
 
+# Input net of the buffer that drives a net, NULL at the root
+proc tree_input {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
 proc distance {iterm x y} {
   set box [[$iterm getInst] getBBox]
   return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clocks onto the register tree
+# SRAM clocks ahead of the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM takes the leaf of its own branch whose buffer stands nearest to
-# its clock pin.
+# Every SRAM input needs 50 ps of hold at every corner, so the SRAMs are
+# clocked ahead of the registers that drive them, out of the setup slack of
+# the macro input paths. Each SRAM gets a clock buffer of its own beside its
+# clock pin, fed from the tree net SRAM_CLOCK_DEPTH buffers below the clock
+# source, on the way to the leaf that stands nearest to the pin on its own
+# branch. The depth counts from the source rather than from the leaves,
+# whose depth varies. The buffer is kept out of the repairs.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDF|^DFF} [[$inst getMaster] getName]]} {
@@ -71,8 +86,22 @@ foreach {inst_name net_name} $::sram_clock_pins {
   if {$best eq "NULL"} {
     set best [$block findNet $net_name]
   }
-  $iterm connect $best
-  utl::info FLW 931 "$inst_name clock on [$best getName]."
+
+  set branch_nets [list $best]
+  while {[set input [tree_input [lindex $branch_nets 0]]] ne "NULL"} {
+    set branch_nets [linsert $branch_nets 0 $input]
+  }
+  set depth [expr {min($::env(SRAM_CLOCK_DEPTH), [llength $branch_nets] - 1)}]
+  set feed  [lindex $branch_nets $depth]
+  set level [expr {[llength $branch_nets] - 1 - $depth}]
+
+  $iterm connect $feed
+  set clock_pin [get_pins -of_objects [get_cells $inst_name] -filter "name == $::env(SRAM_CLOCK_PIN)"]
+  set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $clock_pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock]
+  set_dont_touch $buffer
+  utl::info FLW 931 "$inst_name clock through [get_full_name $buffer] on [$feed getName], $level levels above [$best getName]."
 }
 
 # ----------------------------------------------------------------------------

@@ -13,10 +13,11 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_IN)
 
-# Cells and macros only: the supply straps would cover them
+# Cells and macros, and the signal wires of a routed layout: the supply
+# straps would cover them
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/*" visible [expr {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)}]
 gui::set_display_controls "Instances/*" visible true
 
 # Without a window the viewer has no size of its own: give it the die

@@ -6,6 +6,14 @@ set block        [ord::get_db_block]
 set chains       $::env(SCAN_CHAINS)
 set max_length   $::env(SCAN_MAX_LENGTH)
 
+# A level that shares its scan ports: its chains start at SCAN_PORT_OFFSET,
+# SCAN_CLOCK_PORT keeps to the registers clocked from that port, and
+# SCAN_NO_TAIL names registers that may not end a chain. Unset, every
+# register is stitched from port 0.
+set port_offset  [expr {[info exists ::env(SCAN_PORT_OFFSET)] ? $::env(SCAN_PORT_OFFSET) : 0}]
+set clock_port   [expr {[info exists ::env(SCAN_CLOCK_PORT)] ? $::env(SCAN_CLOCK_PORT) : ""}]
+set ::no_tail    [expr {[info exists ::env(SCAN_NO_TAIL)] ? $::env(SCAN_NO_TAIL) : ""}]
+
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
@@ -99,17 +107,64 @@ proc port_center {block port_name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Index in the list of flops of the one nearest to a port
+# A register behind a clock gate, whose clock comes later than the mean
+proc is_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Port that a register's clock comes from, through buffers, inverters and
+# clock gates
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [[$driver getInst] findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc may_end_chain {inst} {
+  foreach pattern $::no_tail {
+    if {[string match $pattern [$inst getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Index in the list of flops of the one nearest to a port, on the free
+# clock if the list has one there
 proc nearest_flop {block flops port_name} {
   lassign [port_center $block $port_name] x y
   set best 0
   set best_distance inf
+  set best_gated 1
   set index 0
   foreach flop $flops {
     set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
-    if {$distance < $best_distance} {
+    set gated    [is_gated [lindex $flop 2]]
+    if {$gated < $best_gated || ($gated == $best_gated && $distance < $best_distance)} {
       set best $index
       set best_distance $distance
+      set best_gated $gated
     }
     incr index
   }
@@ -124,6 +179,10 @@ proc nearest_tail {block flops port_name} {
   set best_span inf
   set index 0
   foreach flop $flops {
+    if {![may_end_chain [lindex $flop 2]]} {
+      incr index
+      continue
+    }
     set llx $x
     set lly $y
     set urx $x
@@ -150,11 +209,15 @@ proc nearest_tail {block flops port_name} {
 # ----------------------------------------------------------------------------
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-                        [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
   }
+  if {$clock_port ne "" && [clock_source $inst] ne $clock_port} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                      [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
 }
 set length       [expr {([llength $flops] + $chains - 1) / $chains}]
 
@@ -170,7 +233,7 @@ if {$length > $max_length} {
 # least wire. These are taken first, from all registers.
 set tails {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set index [nearest_tail $block $flops scan_out\[$chain\]]
+  set index [nearest_tail $block $flops scan_out\[[expr {$port_offset + $chain}]\]]
   lappend tails [lindex $flops $index]
   set flops [lreplace $flops $index $index]
 }
@@ -182,10 +245,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # register of its stripe nearest to its input port, runs north through the
 # west half of the stripe and back south through the east half, and ends on
 # its tail. SDFH has only QN, so every register inverts the shifted data.
+# A chain does not start behind a clock gate: the input's hold then needs
+# more delay than its setup budget leaves at the slow corner.
 set flops        [lsort -integer -index 0 $flops]
 set stripe_size  [expr {([llength $flops] + $chains - 1) / $chains}]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
+  set port   [expr {$port_offset + $chain}]
   set stripe [lrange $flops [expr {$chain * $stripe_size}] [expr {($chain + 1) * $stripe_size - 1}]]
   set middle [lindex $stripe [expr {[llength $stripe] / 2}] 0]
   set north_bound {}
@@ -201,11 +267,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [lsort -integer -increasing -index 1 $north_bound] \
     [lsort -integer -decreasing -index 1 $south_bound]]
 
-  set first [nearest_flop $block $order scan_in\[$chain\]]
+  set first [nearest_flop $block $order scan_in\[$port\]]
   set order [concat [list [lindex $order $first]] [lreplace $order $first $first] \
     [list [lindex $tails $chain]]]
 
-  set net [chain_source $block scan_in\[$chain\]]
+  set net [chain_source $block scan_in\[$port\]]
   foreach flop $order {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $net
@@ -216,9 +282,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $output connect $net
     }
   }
-  chain_sink $block scan_out\[$chain\] $net
+  chain_sink $block scan_out\[$port\] $net
 
-  utl::info FLW 921 "Scan chain $chain: [llength $order] registers, ending on [[lindex $tails $chain 2] getName]."
+  utl::info FLW 921 "Scan chain $port: [llength $order] registers, ending on [[lindex $tails $chain 2] getName]."
 }
 
 global_connect

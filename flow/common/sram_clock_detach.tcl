@@ -4,8 +4,8 @@
 
 # The tree builder puts macros on a tree of their own, which clocks them far
 # ahead of the registers and costs many hold buffers. The SRAM clock pins
-# are taken off their nets here and hung on the register tree after it is
-# built (post_cts_repair.tcl).
+# are taken off their nets here and fed from the register tree, through
+# clock buffers of their own, once that tree is built.
 set block        [ord::get_db_block]
 set ::sram_clock_pins {}
 

@@ -46,11 +46,13 @@ export LANE_SDC_FILE             = $(SDC_FILE)
 # Floorplan
 # ----------------------------------------------------------------------------
 # Core 110.16 x 136.08 um: 54% utilization by the synthesized cells, taps
-# and SRAMs. SRAM columns of 93.6 um, north region 21.06 um, south 21.42 um.
+# and SRAMs. SRAM columns of 94.68 um with the gap between the macros, north
+# region 21.06 um, south 20.34 um.
 export DIE_AREA                  = 0 0 112.32 138.24
 export CORE_AREA                 = 1.08 1.08 111.24 137.16
 
 export LANE_NORTH_HEIGHT         = 21.06
+export LANE_SRAM_GAP             = 1.08
 export LANE_PIN_KEEPOUT          = 2.16
 export LANE_HOLD_BAND            = 4.32
 export LANE_REGION_DENSITY       = 0.5
@@ -83,6 +85,8 @@ export CTS_BUF_LIST              = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_AS
 export SKIP_CTS_REPAIR_TIMING    = 1
 export HOLD_SLACK_MARGIN         = 10
 export SRAM_CLOCK_PIN            = clk
+export SRAM_CLOCK_BUFFER         = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_DEPTH          = 1
 export PRE_CTS_TCL               = $(COMMON_FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL              = $(COMMON_FLOW_DIR)/post_cts_repair.tcl
 

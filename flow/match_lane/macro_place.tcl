@@ -32,12 +32,15 @@ set sram_height  [expr {[$master getHeight] / double($dbu)}]
 # ----------------------------------------------------------------------------
 # Columns
 # ----------------------------------------------------------------------------
-# Flush with the west and east core edges, stacked without a gap under the
-# north register region, so that no sliver of rows is left beside a macro.
-# The west pair is mirrored: every pin edge faces the centre column.
+# Flush with the west and east core edges under the north register region,
+# so that no sliver of rows is left beside a macro. The west pair is
+# mirrored: every pin edge faces the centre column. Abutted, the lowest read
+# data pin of the upper macro lies 48 nm above the full M4 obstruction of
+# the lower one, where wide metal needs 72 nm; LANE_SRAM_GAP parts them, and
+# the row halo keeps the gap free of rows.
 set column_top   [expr {$core_ury - $::env(LANE_NORTH_HEIGHT)}]
 set upper_y      [expr {$column_top - $sram_height}]
-set lower_y      [expr {$column_top - 2 * $sram_height}]
+set lower_y      [expr {$column_top - 2 * $sram_height - $::env(LANE_SRAM_GAP)}]
 set west_x       $core_llx
 set east_x       [expr {$core_urx - $sram_width}]
 
