@@ -344,13 +344,13 @@ module beat_sequencer
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst) rd_en && ld_en |-> rd_bank != ld_bank);
-  assert property (@(posedge clk) disable iff (rst) rd_en && drain_en |-> rd_bank != drain_bank);
-  assert property (@(posedge clk) disable iff (rst) ld_en && drain_en |-> ld_bank != drain_bank);
-  assert property (@(posedge clk) disable iff (rst) push |-> !slot_valid_q[push_to]);
-  assert property (@(posedge clk) disable iff (rst) drain |-> slot_valid_q[drain_from]);
-  assert property (@(posedge clk) disable iff (rst) issue |-> !load_hit && slot_hit == '0);
-  assert property (@(posedge clk) disable iff (rst) hold_issue |-> !issue);
-  assert property (@(posedge clk) disable iff (rst) hold_issue && !hold_pipe |=> hold_issue);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_en && ld_en |-> rd_bank != ld_bank);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_en && drain_en |-> rd_bank != drain_bank);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ld_en && drain_en |-> ld_bank != drain_bank);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> !slot_valid_q[push_to]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) drain |-> slot_valid_q[drain_from]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) issue |-> !load_hit && slot_hit == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_issue |-> !issue);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_issue && !hold_pipe |=> hold_issue);
 
 endmodule

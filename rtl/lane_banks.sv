@@ -69,11 +69,11 @@ module lane_banks
 
     // One access per bank and edge
     read_alone_check : assert property (
-      @(posedge clk) disable iff (rst) !(bank_read && (bank_load || bank_drain))
+      @(posedge clk) disable iff (rst !== 1'b0) !(bank_read && (bank_load || bank_drain))
     );
 
     write_alone_check : assert property (
-      @(posedge clk) disable iff (rst) !(bank_load && bank_drain)
+      @(posedge clk) disable iff (rst !== 1'b0) !(bank_load && bank_drain)
     );
   end
 

@@ -81,7 +81,7 @@ module match_tracker
   assign match_index = none_q ? 16'hFFFF : {5'd0, index_q};
 
   // Assertions
-  assert property (@(posedge clk) disable iff (rst) hold |=> !match_valid);
-  assert property (@(posedge clk) disable iff (rst) tag9_valid && !scan_beat |-> first_found == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) hold |=> !match_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) tag9_valid && !scan_beat |-> first_found == '0);
 
 endmodule

@@ -69,9 +69,9 @@ module op_queue
   assign read_op    = entry_q[read_slot];
 
   // Assertions
-  assert property (@(posedge clk) disable iff (rst) accept |-> !valid_q[tail_q]);
-  assert property (@(posedge clk) disable iff (rst) release_en |-> valid_q[release_slot]);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> !valid_q[tail_q]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) release_en |-> valid_q[release_slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     release_en |-> (&valid_q ? release_slot == tail_q : !valid_q[release_slot - 2'd1]));
 
 endmodule

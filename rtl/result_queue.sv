@@ -129,9 +129,9 @@ module result_queue
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst) write |-> fill_q < 3'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst) take |-> fill_q != 3'd0);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) write |-> fill_q < 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> fill_q != 3'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     result_valid && !result_ready |=> rst || (result_valid && $stable(result_data)));
 
 endmodule
