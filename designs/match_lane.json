@@ -44,7 +44,14 @@
       "tb/smu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload_counts.hex",
+      "tests/cases/workload_loads.hex",
+      "tests/cases/workload_matches.hex",
+      "tests/cases/workload_ops.hex",
+      "tests/cases/workload_results.hex",
+      "tests/cases/workload_table.hex"
+    ],
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
       "+test=workload",
@@ -57,7 +64,8 @@
       "+test=collide",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": null,

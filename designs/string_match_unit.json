@@ -56,7 +56,14 @@
       "tb/smu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload_counts.hex",
+      "tests/cases/workload_loads.hex",
+      "tests/cases/workload_matches.hex",
+      "tests/cases/workload_ops.hex",
+      "tests/cases/workload_results.hex",
+      "tests/cases/workload_table.hex"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=resets",
@@ -68,7 +75,8 @@
       "+test=collide",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/smu_model.py",
