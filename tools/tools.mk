@@ -30,6 +30,9 @@ pnr_flow          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(call pnr_script,SCRIPT): one script in the place-and-route tool
 pnr_script        = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1)
 
+# $(call pnr_script_threads,SCRIPT,THREADS): the same on a share of the cores
+pnr_script_threads = $(PNR_EXE) -no_init -threads $(2) -exit $(1)
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
@@ -41,6 +44,14 @@ simulate          = $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED)
 
 # $(call verilate,OPTIONS)
 verilate          = $(SIM) verilate $(1)
+
+# $(call simulate_threads,FILELIST,TOP,THREADS): four-state, registers and
+# memories start unknown
+simulate_threads  = $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(3) --build-threads $(3)
+
+# $(call simulate_netlist,FILELIST,TOP,THREADS): the kit's cell models with
+# their specify blocks off
+simulate_netlist  = $(call simulate_threads,$(1),$(2),$(3)) -nospecify
 
 # ----------------------------------------------------------------------------
 # Equivalence
