@@ -367,3 +367,194 @@ ci-floorplan-top: ci-top-place
 	$(PYTHON) scripts/check_channels.py $(CI_TOP_DEF) --lef $(CI_LANE_VIEWS)/$(LANE).lef || status=1; \
 	$(PYTHON) scripts/check_vt_share.py $(CI_TOP_DEF) || status=1; \
 	exit $$status
+
+# ============================================================================
+# Reset check and scan shift
+# ============================================================================
+# xcheck runs the top from unknown state through both resets and idle
+# cycles. The scan benches shift through every chain of the routed netlists
+# and hold each chain to the table that scan_chains.py reads from the same
+# netlists. The fault targets run them on broken copies under build/ and
+# pass only where the bench reached its verdict and failed.
+.PHONY: xcheck xcheck-netlist xcheck-fault scan-lane scan-top scan-fault
+
+SIM_THREADS       := 2
+SIM_MODELS        := sim/fakeram7_64x256.sv sim/icg_cells.sv
+XCHECK_DIR        := build/xcheck
+XCHECK_BENCH      := tests/xcheck/xcheck_tb.sv
+XCHECK_RTL        := rtl/smu_pkg.sv $(filter-out rtl/smu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+XCHECK_FAULT_RTL  := $(subst rtl/op_queue.sv,$(XCHECK_DIR)/fault/op_queue.sv,$(XCHECK_RTL))
+SCAN_DIR          := build/scan
+SCAN_CELLS        := $(SCAN_DIR)/cells
+SCAN_CHECKER      := tests/scan/scan_checker.sv
+SCAN_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST  ?= build/string_match_unit/results/asap7/string_match_unit/base/6_final.v
+
+# $(call bench_summary,LOG,WORD): the bench's failures, counts and verdict
+bench_summary     = grep -E '^(ERROR|[a-z]+: [0-9]+ passed|$(2) )' $(1)
+
+# $(call bench_passed,LOG,WORD): zero exit and a passing verdict
+bench_passed      = test $$status -eq 0 && grep -q '^$(2) PASS' $(1)
+
+# $(call bench_failed,LOG,WORD): the bench ran to a failing verdict
+bench_failed      = test $$status -ne 0 && grep -q '^$(2) FAIL' $(1) && echo "fault found: $(1)"
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+# The kit models its RVT cells only. LVT and SLVT cells differ from them in
+# timing alone, so they get renamed copies.
+$(SCAN_CELLS)/done:
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for source in $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v; do \
+	  test -f $$source || { echo "FAIL: no cell models under $(FLOW_HOME)"; exit 1; }; \
+	  for threshold in R L SL; do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$threshold'/g' $$source \
+	      > $(@D)/$$(basename $$source .v)_$$threshold.v; \
+	  done; \
+	done
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+# $(call xcheck_run,DIR,SOURCES,SIMULATE,VERDICT)
+define xcheck_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) > $(1)/sources.f
+	@$(call $(3),$(1)/sources.f,xcheck_tb,$(SIM_THREADS)) > $(1)/bench.log 2>&1; status=$$?; \
+	  $(call bench_summary,$(1)/bench.log,XCHECK); \
+	  $(call bench_$(4),$(1)/bench.log,XCHECK)
+endef
+
+XCHECK_SOURCES    := $(abspath $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH))
+XCHECK_GATES      := $(abspath $(SCAN_CELLS))/*.v $(abspath $(SIM_MODELS) rtl/smu_pkg.sv \
+                       $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(XCHECK_BENCH))
+XCHECK_FAULTY     := $(abspath $(XCHECK_FAULT_RTL) $(SIM_MODELS) $(XCHECK_BENCH))
+
+xcheck:
+	$(call xcheck_run,$(XCHECK_DIR)/rtl,$(XCHECK_SOURCES),simulate_threads,passed)
+
+xcheck-netlist: $(SCAN_CELLS)/done
+	@test -s $(SCAN_TOP_NETLIST) || { echo "FAIL: no netlist $(SCAN_TOP_NETLIST)"; exit 1; }
+	$(call xcheck_run,$(XCHECK_DIR)/netlist,$(XCHECK_GATES),simulate_netlist,passed)
+
+# The operation queue's valid flags without their reset
+xcheck-fault:
+	@mkdir -p $(XCHECK_DIR)/fault
+	@$(PYTHON) tests/faults/drop_reset.py rtl/op_queue.sv $(XCHECK_DIR)/fault/op_queue.sv valid_q
+	$(call xcheck_run,$(XCHECK_DIR)/fault,$(XCHECK_FAULTY),simulate_threads,failed)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# $(call scan_run,DIR,LEVEL,TOP,NETLISTS,VERDICT): the chain table, then the
+# bench of the level
+define scan_run
+	@mkdir -p $(1)
+	@for netlist in $(4); do test -s $$netlist || { echo "FAIL: no netlist $$netlist"; exit 1; }; done
+	@$(PYTHON) scripts/scan_chains.py $(4) --top $(3) --table $(1)/chains.txt > $(1)/chains.log 2>&1; \
+	  echo $$? > $(1)/chains.status; \
+	  grep -E '^(chain [0-9]+: broken|[0-9]+ registers on|PASS|FAIL)' $(1)/chains.log
+	@printf '%s\n' $(abspath $(SCAN_CELLS))/*.v \
+	  $(abspath $(SIM_MODELS) rtl/smu_pkg.sv $(4) $(SCAN_CHECKER) tests/scan/scan_$(2)_tb.sv) > $(1)/sources.f
+	@$(call simulate_netlist,$(1)/sources.f,scan_$(2)_tb,$(SIM_THREADS)) +chains=$(abspath $(1))/chains.txt \
+	  > $(1)/bench.log 2>&1; status=$$?; \
+	  $(call bench_summary,$(1)/bench.log,SCAN); \
+	  test $$(cat $(1)/chains.status) $(if $(filter passed,$(5)),-eq,-ne) 0 && \
+	  $(call bench_$(5),$(1)/bench.log,SCAN)
+endef
+
+scan-lane: $(SCAN_CELLS)/done
+	$(call scan_run,$(SCAN_DIR)/lane,lane,match_lane,$(SCAN_LANE_NETLIST),passed)
+
+scan-top: $(SCAN_CELLS)/done
+	$(call scan_run,$(SCAN_DIR)/top,top,string_match_unit,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),passed)
+
+# One scan input of a lane register left open, one tied low, and one of a
+# top register left open
+scan-fault: $(SCAN_CELLS)/done
+	@mkdir -p $(SCAN_DIR)/lane_open $(SCAN_DIR)/lane_tied $(SCAN_DIR)/top_open
+	@$(PYTHON) tests/faults/open_scan_input.py $(SCAN_LANE_NETLIST) $(SCAN_DIR)/lane_open/match_lane.v
+	$(call scan_run,$(SCAN_DIR)/lane_open,lane,match_lane,$(SCAN_DIR)/lane_open/match_lane.v,failed)
+	@$(PYTHON) tests/faults/tie_scan_input.py $(SCAN_LANE_NETLIST) $(SCAN_DIR)/lane_tied/match_lane.v
+	$(call scan_run,$(SCAN_DIR)/lane_tied,lane,match_lane,$(SCAN_DIR)/lane_tied/match_lane.v,failed)
+	@$(PYTHON) tests/faults/open_scan_input.py $(SCAN_TOP_NETLIST) $(SCAN_DIR)/top_open/string_match_unit.v
+	$(call scan_run,$(SCAN_DIR)/top_open,top,string_match_unit,$(SCAN_DIR)/top_open/string_match_unit.v \
+	  $(SCAN_LANE_NETLIST),failed)
+
+# ============================================================================
+# Flat timing and clock skew across the hierarchy
+# ============================================================================
+# The routed top and the routed lane are read as one netlist, each level with
+# its own parasitics. Every mode and corner runs in a session of its own, and
+# the last line gives the verdict over all sessions; a session that stops
+# without its own verdict fails.
+.PHONY: flat-timing clock-skew
+
+FLAT_DIR          ?= build/flat
+FLAT_THREADS      := 4
+FLAT_MODES        ?= func shift
+FLAT_CORNERS      ?= slow fast
+SKEW_CORNERS      ?= slow typical fast
+FLAT_SDC_DIR      ?= constraints
+FLAT_TOP_RESULTS  ?= build/string_match_unit/results/asap7/string_match_unit/base
+FLAT_LANE_RESULTS ?= $(LANE_RESULTS)
+FLAT_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+                     TOP_NETLIST=$(abspath $(FLAT_TOP_RESULTS))/6_final.v \
+                     TOP_SPEF=$(abspath $(FLAT_TOP_RESULTS))/6_final.spef \
+                     LANE_NETLIST=$(abspath $(FLAT_LANE_RESULTS))/6_final.v \
+                     LANE_SPEF=$(abspath $(FLAT_LANE_RESULTS))/6_final.spef
+
+# $(call flat_verdict,WORD,LOG): the session's failures and verdict, and
+# whether it passed
+define flat_verdict
+grep -E '^(FAIL|$(1) (PASS|FAIL))' $(2) || echo "$(1) FAIL: no verdict in $(2)"; \
+test $$rc -eq 0 && grep -q '^$(1) PASS' $(2) || failed=$$((failed + 1))
+endef
+
+# ----------------------------------------------------------------------------
+# Setup and hold, both modes, slow and fast corners
+# ----------------------------------------------------------------------------
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@sessions=0; failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_DIR)/timing_$${mode}_$${corner}.log; \
+	    start=$$(date +%s); \
+	    $(FLAT_INPUTS) FLAT_MODE=$$mode REPORT_CORNER=$$corner \
+	    FLAT_SDC=$(abspath $(FLAT_SDC_DIR))/string_match_unit.$$mode.sdc \
+	    LANE_SDC=$(abspath $(FLAT_SDC_DIR))/$(LANE).$$mode.sdc \
+	      $(call pnr_script_threads,scripts/flat_timing.tcl,$(FLAT_THREADS)) > $$log 2>&1; rc=$$?; \
+	    $(call flat_verdict,FLAT,$$log); \
+	    sessions=$$((sessions + 1)); \
+	    echo "  $$(( $$(date +%s) - start )) s, $$log"; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "FLAT PASS: $$sessions sessions"; \
+	else echo "FLAT FAIL: $$failed of $$sessions sessions"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Clock insertion and skew, lane alone and the flat top, mode func
+# ----------------------------------------------------------------------------
+clock-skew:
+	@mkdir -p $(FLAT_DIR)
+	@sessions=0; failed=0; \
+	for level in lane top; do \
+	  design=string_match_unit; \
+	  if [ $$level = lane ]; then design=$(LANE); fi; \
+	  for corner in $(SKEW_CORNERS); do \
+	    log=$(FLAT_DIR)/skew_$${level}_$${corner}.log; \
+	    start=$$(date +%s); \
+	    $(FLAT_INPUTS) SKEW_LEVEL=$$level REPORT_CORNER=$$corner \
+	    SKEW_SDC=$(abspath $(FLAT_SDC_DIR))/$$design.func.sdc \
+	      $(call pnr_script_threads,scripts/clock_skew.tcl,$(FLAT_THREADS)) > $$log 2>&1; rc=$$?; \
+	    $(call flat_verdict,SKEW,$$log); \
+	    sessions=$$((sessions + 1)); \
+	    echo "  $$(( $$(date +%s) - start )) s, $$log"; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "SKEW PASS: $$sessions sessions"; \
+	else echo "SKEW FAIL: $$failed of $$sessions sessions"; exit 1; fi
