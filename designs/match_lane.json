@@ -68,7 +68,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/smu_model.py",
   "macros": [
     "fakeram7_64x256"
   ],
