@@ -99,6 +99,10 @@ module smu_tb;
     end
   endtask
 
+  // Draws stay out of the operands of ?: and && and out of the arguments of a
+  // call in an if or an else. Without line coverage the simulator merges an
+  // if and an else that call the same function and then makes the draws of
+  // both branches, so the stream would depend on the build.
   function automatic int unsigned random32();
     random_state = xorshift(random_state);
     return random_state[63:32];
@@ -198,8 +202,14 @@ module smu_tb;
 
   task automatic push_op(op_t op, int unsigned not_before = 0);
     issue_item_t item;
+    logic [31:0] reserved_high;
+    logic [31:0] reserved_middle;
+    logic [31:0] reserved_low;
     if (random_reserved) begin
-      op[95:23] = {random32(), random32(), 9'(random32())};
+      reserved_high   = random32();
+      reserved_middle = random32();
+      reserved_low    = random32();
+      op[95:23]       = {reserved_high, reserved_middle, reserved_low[8:0]};
     end
     item.not_before = not_before;
     item.tag        = next_tag;
@@ -251,9 +261,16 @@ module smu_tb;
   // Core driver
   // ==========================================================================
 
-  // Inputs change just after the falling edge, half a cycle from sampling
+  // Inputs change just after the falling edge, half a cycle from sampling.
+  // The background generators run in this one process, in a fixed order and
+  // after the test's own steps, so that the random stream and the load guard
+  // do not depend on the order in which processes wake.
   always @(negedge core_clk) begin
     #0.001;
+    ready_step();
+    op_stream_step();
+    collide_load_step();
+    background_load_step();
     core_drive();
   end
 
@@ -274,7 +291,12 @@ module smu_tb;
       issue_tag   = issue_queue[0].tag;
     end else begin
       issue_valid = 1'b0;
-      issue_op    = junk_inputs ? {random32(), random32(), random32()} : '0;
+      issue_op    = '0;
+      if (junk_inputs) begin
+        issue_op[95:64] = random32();
+        issue_op[63:32] = random32();
+        issue_op[31:0]  = random32();
+      end
     end
 
     if (load_queue.size() > 0 && load_queue[0].cycle <= edge_number) begin
@@ -310,7 +332,10 @@ module smu_tb;
     end else begin
       ring_shift  = 1'b0;
       ring_update = 1'b0;
-      ring_in     = junk_inputs ? 8'(random32()) : 8'h00;
+      ring_in     = 8'h00;
+      if (junk_inputs) begin
+        ring_in = 8'(random32());
+      end
     end
   end
 
@@ -381,6 +406,7 @@ module smu_tb;
   table_t  version_table [VERSIONS]   = '{default: '0};
   realtime version_time [VERSIONS]    = '{default: 0.0};
   bit      version_dropped [VERSIONS] = '{default: 1'b0};
+  bit      version_settled [VERSIONS] = '{default: 1'b0};
   int      version_count              = 1;
 
   // Newest version that an operation accepted at this time must use at least
@@ -401,6 +427,16 @@ module smu_tb;
            version_time[version_count - 1] + update_window + 40.0 * core_period > now;
   endfunction
 
+  // An operation accepted after the window into a unit with nothing
+  // outstanding uses the new table, so the table is then surely taken
+  task automatic settle_versions(realtime now);
+    for (int v = 1; v < version_count; v++) begin
+      if (version_time[v] + update_window < now) begin
+        version_settled[v] = 1'b1;
+      end
+    end
+  endtask
+
   task automatic add_version(table_t table_bytes, realtime now, bit dropped);
     if (version_count == VERSIONS) begin
       fail("bench: too many table versions");
@@ -419,7 +455,7 @@ module smu_tb;
   op_t         slot_op [SLOTS];
   int unsigned slot_tag [SLOTS];
   int unsigned slot_accept_edge [SLOTS];
-  int          slot_floor [SLOTS];
+  realtime     slot_accept_time [SLOTS];
   beat_t       slot_choice [SLOTS][BEATS][ALTERNATIVES];
   int          slot_choice_count [SLOTS][BEATS];
   bit          slot_wild [SLOTS][BEATS];
@@ -645,6 +681,7 @@ module smu_tb;
     int         next_version [WORLDS];
     logic [3:0] next_state [WORLDS];
     int         next_count;
+    int         floor_version;
     int         lowest;
     int         newest;
     bit         fits;
@@ -692,9 +729,12 @@ module smu_tb;
       end
     end
 
+    // The floor is taken now, since a ring reset after the acceptance may
+    // have dropped a table that was still waiting
+    floor_version = version_floor(slot_accept_time[slot]);
     for (int w = 0; w < world_count; w++) begin
-      lowest = world_version[w] > slot_floor[slot] ? world_version[w]
-                                                   : slot_floor[slot];
+      lowest = world_version[w] > floor_version ? world_version[w]
+                                                : floor_version;
       for (int v = lowest; v <= newest; v++) begin
         if (v == 0) begin
           continue;
@@ -806,13 +846,16 @@ module smu_tb;
       fail("bench: too many operations in flight");
       return;
     end
+    if (fifo_count == 0) begin
+      settle_versions(now);
+    end
     slot = slot_at(fifo_count);
     fifo_count++;
     target = op_register(op);
     slot_op[slot]          = op;
     slot_tag[slot]         = tag;
     slot_accept_edge[slot] = edge_number;
-    slot_floor[slot]       = version_floor(now);
+    slot_accept_time[slot] = now;
     slot_collision[slot]   = 1'b0;
     slot_result_count[slot]     = 0;
     slot_matched[slot]     = 1'b0;
@@ -1077,6 +1120,16 @@ module smu_tb;
     ring_sample();
   end
 
+  // Taken for certain: shown by a checked operation, or settled
+  function automatic bit version_in_use(int v);
+    for (int w = 0; w < world_count; w++) begin
+      if (world_version[w] < v) begin
+        return version_settled[v];
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic ring_sample();
     bit      reset_acts;
     realtime edge_time;
@@ -1096,8 +1149,10 @@ module smu_tb;
       for (int n = 0; n < TABLE_BYTES; n++) begin
         chain[n] = 8'h00;
       end
+      // Beats held in flight can keep a table waiting past its window, and
+      // the reset then drops it
       for (int v = 1; v < version_count; v++) begin
-        if (version_time[v] + update_window >= edge_time) begin
+        if (!version_in_use(v)) begin
           version_dropped[v] = 1'b1;
         end
       end
@@ -1130,23 +1185,21 @@ module smu_tb;
   int          drop_position;
   bit          drop_done     = 1'b1;
 
-  // Decided at the falling edge, from outputs that settled at the rising one
-  always @(negedge core_clk) begin
+  // Decided after the falling edge, from outputs that settled at the rising one
+  task automatic ready_step();
     int slot;
-    case (ready_mode)
-      READY_HIGH:   ready_next = 1'b1;
-      READY_RANDOM: ready_next = chance(ready_percent);
-      default: begin
-        ready_next = 1'b1;
-        slot = result_slot();
-        if (!drop_done && result_valid && slot >= 0 && slot_tag[slot] == drop_tag &&
-            slot_result_count[slot] == drop_position) begin
-          ready_next = 1'b0;
-          drop_done  = 1'b1;
-        end
+    ready_next = 1'b1;
+    if (ready_mode == READY_RANDOM) begin
+      ready_next = chance(ready_percent);
+    end else if (ready_mode == READY_DROP) begin
+      slot = result_slot();
+      if (!drop_done && result_valid && slot >= 0 && slot_tag[slot] == drop_tag &&
+          slot_result_count[slot] == drop_position) begin
+        ready_next = 1'b0;
+        drop_done  = 1'b1;
       end
-    endcase
-  end
+    end
+  endtask
 
   // ==========================================================================
   // Background load stream
@@ -1157,20 +1210,26 @@ module smu_tb;
   int          loads_percent  = 100;
   int          loads_mode     = 0;
 
-  always @(negedge core_clk) begin
-    int target;
-    int beat;
-    if (loads_running && load_queue.size() == 0 && chance(loads_percent)) begin
-      for (int attempt = 0; attempt < 8; attempt++) begin
-        target = random_below(REGISTERS);
-        beat = random_below(BEATS);
-        if (!loads_excluded[target] && !register_guarded(target)) begin
-          push_load(target, beat, random_beat(loads_mode), next_edge());
-          break;
-        end
+  task automatic background_load_step();
+    int    target;
+    int    beat;
+    beat_t data;
+    if (!loads_running || load_queue.size() > 0) begin
+      return;
+    end
+    if (!chance(loads_percent)) begin
+      return;
+    end
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      target = random_below(REGISTERS);
+      beat   = random_below(BEATS);
+      if (!loads_excluded[target] && !register_guarded(target)) begin
+        data = random_beat(loads_mode);
+        push_load(target, beat, data, next_edge());
+        break;
       end
     end
-  end
+  endtask
 
   // ==========================================================================
   // Common sequences
@@ -1194,20 +1253,30 @@ module smu_tb;
   function automatic table_t random_table();
     table_t     t;
     logic [7:0] low;
+    logic [7:0] high;
+    logic [7:0] delimiter;
+    bit         empty;
+    int         span;
     t = '0;
     for (int k = 0; k < 4; k++) begin
       for (int r = 0; r < 2; r++) begin
-        low = 8'(random32());
-        if (chance(10)) begin
-          t = set_range(t, k, r, low | 8'h01, low & 8'hFE);
+        low   = 8'(random32());
+        empty = chance(10);
+        if (empty) begin
+          high = low & 8'hFE;
+          low  = low | 8'h01;
         end else begin
-          t = set_range(t, k, r, low,
-                        (int'(low) + random_below(96) > 255) ? 8'hFF
-                          : 8'(int'(low) + random_below(96)));
+          span = random_below(96);
+          high = (int'(low) + span > 255) ? 8'hFF : 8'(int'(low) + span);
         end
+        t = set_range(t, k, r, low, high);
       end
     end
-    return set_delimiter(t, chance(70) ? 8'h0A : 8'(random32()));
+    delimiter = 8'h0A;
+    if (!chance(70)) begin
+      delimiter = 8'(random32());
+    end
+    return set_delimiter(t, delimiter);
   endfunction
 
   function automatic logic [7:0] random_steps();
@@ -1300,15 +1369,31 @@ module smu_tb;
     logic [1:0] kind;
     int         first;
     int         beats;
+    logic       continue_scan;
+    logic [7:0] steps;
+    logic       delimit;
     kind  = 2'(random32());
     first = random_below(BEATS);
-    beats = full ? BEATS : 1 + random_below(BEATS);
+    beats = BEATS;
+    if (!full) begin
+      beats = 1 + random_below(BEATS);
+    end
     if (kind inside {MATCH, FIND} && !range_certain(target, first, beats)) begin
       kind = STORE;
     end
-    return make_op(kind, target, first, beats, chance(40), random_steps(),
-                   chance(50));
+    continue_scan = chance(40);
+    steps         = random_steps();
+    delimit       = chance(50);
+    return make_op(kind, target, first, beats, continue_scan, steps, delimit);
   endfunction
+
+  task automatic push_random_op();
+    int  target;
+    op_t op;
+    target = random_below(REGISTERS);
+    op     = random_op(target, 1'b0);
+    push_op(op);
+  endtask
 
   // ==========================================================================
   // Test: sustained workload
@@ -1379,9 +1464,17 @@ module smu_tb;
   // ==========================================================================
 
   task automatic class_traffic(int operations, int first_register);
+    logic [1:0] kind;
+    logic       continue_scan;
+    logic [7:0] steps;
+    logic       delimit;
     for (int i = 0; i < operations; i++) begin
-      push_op(make_op(i % 3 == 2 ? MATCH : CLASSIFY, first_register + i % 10, i,
-                      BEATS, chance(50), random_steps(), chance(50)));
+      kind          = i % 3 == 2 ? MATCH : CLASSIFY;
+      continue_scan = chance(50);
+      steps         = random_steps();
+      delimit       = chance(50);
+      push_op(make_op(kind, first_register + i % 10, i, BEATS, continue_scan,
+                      steps, delimit));
     end
   endtask
 
@@ -1537,6 +1630,7 @@ module smu_tb;
   task automatic test_backpressure();
     localparam int STRADDLE = 3;
     int unsigned tag;
+    logic        delimit;
 
     initialize(tern_table());
     preload(1);
@@ -1550,8 +1644,9 @@ module smu_tb;
 
     // One cycle low at each beat position of a straddling MATCH
     for (int p = 0; p < BEATS; p++) begin
-      tag = next_tag;
-      push_op(make_op(MATCH, STRADDLE, 0, BEATS, 1'b0, 8'b11_10_01_00, chance(50)));
+      tag     = next_tag;
+      delimit = chance(50);
+      push_op(make_op(MATCH, STRADDLE, 0, BEATS, 1'b0, 8'b11_10_01_00, delimit));
       drop_at(tag, p);
       wait_drained();
       tag = next_tag;
@@ -1567,7 +1662,7 @@ module smu_tb;
     ready_mode = READY_RANDOM;
     for (int phase = 0; phase < 6; phase++) begin
       for (int i = 0; i < 10; i++) begin
-        push_op(random_op(random_below(REGISTERS), 1'b0));
+        push_random_op();
       end
       ready_percent = 0;
       wait_cycles(30 + random_below(40));
@@ -1580,7 +1675,7 @@ module smu_tb;
     for (int phase = 0; phase < 4; phase++) begin
       ready_percent = 20 + random_below(70);
       for (int i = 0; i < 12; i++) begin
-        push_op(random_op(random_below(REGISTERS), 1'b0));
+        push_random_op();
       end
       wait_cycles(60);
     end
@@ -1653,6 +1748,30 @@ module smu_tb;
       expect_accepted(tag + i, start + i);
     end
 
+    // Write buffer drain order: loads on bank 0 fill both slots, and the last
+    // read waits for the older entry, which drains first. Its first result
+    // beat comes 12 cycles after acceptance (11 or 13 when the younger entry
+    // drains first).
+    wait_drained();
+    wait_cycles(4);
+    start = next_edge() + 6;
+    tag   = next_tag;
+    push_op(make_op(STORE, 24, 0, 1, 1'b0, 8'h00, 1'b0), start);
+    push_op(make_op(STORE, 24, 4, 2, 1'b0, 8'h00, 1'b0), start + 1);
+    push_op(make_op(STORE, 28, 0, 1, 1'b0, 8'h00, 1'b0), start + 2);
+    push_op(make_op(STORE, 26, 2, 1, 1'b0, 8'h00, 1'b0), start + 3);
+    push_load(25, 3, random_beat(1), start);
+    push_load(26, 2, random_beat(1), start + 1);
+    push_load(27, 1, random_beat(1), start + 3);
+    wait_drained();
+    for (int i = 0; i < 4; i++) begin
+      expect_accepted(tag + i, start + i);
+    end
+    if (!latency_of.exists(tag + 3) || latency_of[tag + 3] != 12) begin
+      fail($sformatf("read behind two buffered loads: first result beat %0d cycles after acceptance, not 12",
+                     latency_of.exists(tag + 3) ? latency_of[tag + 3] : -1));
+    end
+
     for (int offset = -3; offset <= 3; offset++) begin
       target = 8 + offset + 3;
       beat = (offset + 3) % BEATS;
@@ -1708,16 +1827,18 @@ module smu_tb;
 
   bit ops_running = 1'b0;
 
-  always @(negedge core_clk) begin
+  task automatic op_stream_step();
+    int  target;
     op_t op;
     if (ops_running && issue_queue.size() < 2) begin
-      op = random_op(random_below(REGISTERS), 1'b1);
+      target = random_below(REGISTERS);
+      op     = random_op(target, 1'b1);
       if (op_kind(op) == STORE) begin
         op[1:0] = CLASSIFY;
       end
       push_op(op);
     end
-  end
+  endtask
 
   task automatic test_ring();
     logic [7:0] value;
@@ -1802,17 +1923,19 @@ module smu_tb;
 
   bit collide_loads = 1'b0;
 
-  always @(negedge core_clk) begin
+  task automatic collide_load_step();
     int unsigned position;
+    beat_t       data;
     if (collide_loads && load_queue.size() == 0) begin
       position = next_edge();
-      push_load(4 * ((position / BEATS) % 4), position % BEATS, random_beat(1),
-                position);
+      data     = random_beat(1);
+      push_load(4 * ((position / BEATS) % 4), position % BEATS, data, position);
     end
-  end
+  endtask
 
   task automatic test_collide();
     localparam int OPERATIONS = 16;
+    logic continue_scan;
 
     initialize(tern_table());
     preload(1);
@@ -1821,7 +1944,8 @@ module smu_tb;
 
     start_measure();
     for (int i = 0; i < OPERATIONS; i++) begin
-      push_op(make_op(MATCH, 16 + i % 4, 0, BEATS, chance(50), 8'b11_10_01_00,
+      continue_scan = chance(50);
+      push_op(make_op(MATCH, 16 + i % 4, 0, BEATS, continue_scan, 8'b11_10_01_00,
                       1'b1));
     end
     while (issue_queue.size() > 0 || fifo_count > 0) begin
@@ -1864,13 +1988,18 @@ module smu_tb;
     ready_percent = 80;
 
     for (int phase = 0; phase < 10; phase++) begin
-      ready_percent = chance(30) ? 100 : 10 + random_below(90);
+      ready_percent = 100;
+      if (!chance(30)) begin
+        ready_percent = 10 + random_below(90);
+      end
       loads_percent = random_below(100);
-      cycles = 150 + random_below(150);
+      cycles        = 150 + random_below(150);
       for (int c = 0; c < cycles; c++) begin
         @(negedge core_clk);
-        if (issue_queue.size() < 3 && chance(60)) begin
-          push_op(random_op(random_below(REGISTERS), 1'b0));
+        if (issue_queue.size() < 3) begin
+          if (chance(60)) begin
+            push_random_op();
+          end
         end
       end
       case (random_below(4))
