@@ -55,11 +55,20 @@ set_output_delay {*}$core -min 0   [get_ports {result_valid result_data*}]
 set_output_delay {*}$core -max 515 [get_ports match_*]
 set_output_delay {*}$core -min 0   [get_ports match_*]
 
-# Scan chains
-set_input_delay  {*}$core -max 470 [get_ports scan_in*]
-set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 515 [get_ports scan_out*]
-set_output_delay {*}$core -min 0   [get_ports scan_out*]
+# Scan chains: the lanes' on ports 0 to 47, the top's core chains on 49 to
+# 71; port 48 is the ring chain's
+set core_scan_in  {}
+set core_scan_out {}
+for {set port 0} {$port < 72} {incr port} {
+  if {$port != 48} {
+    lappend core_scan_in  "scan_in\[$port\]"
+    lappend core_scan_out "scan_out\[$port\]"
+  }
+}
+set_input_delay  {*}$core -max 470 [get_ports $core_scan_in]
+set_input_delay  {*}$core -min 0   [get_ports $core_scan_in]
+set_output_delay {*}$core -max 515 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0   [get_ports $core_scan_out]
 
 # ============================================================================
 # ring_clk ports, from the mean clock arrival
@@ -70,6 +79,12 @@ set_input_delay  {*}$ring -max 4000 [get_ports {ring_in* ring_shift ring_update}
 set_input_delay  {*}$ring -min 0    [get_ports {ring_in* ring_shift ring_update}]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0    [get_ports ring_out*]
+
+# Ring scan chain
+set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[48]}]
+set_input_delay  {*}$ring -min 0    [get_ports {scan_in[48]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[48]}]
+set_output_delay {*}$ring -min 0    [get_ports {scan_out[48]}]
 
 # ============================================================================
 # Asynchronous resets

@@ -35,10 +35,25 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-set_input_delay  {*}$core -max 4000 [get_ports {issue_valid issue_op* load_* result_ready scan_in*}]
-set_input_delay  {*}$core -min 0    [get_ports {issue_valid issue_op* load_* result_ready scan_in*}]
-set_output_delay {*}$core -max 4000 [get_ports {issue_ready result_valid result_data* match_* scan_out*}]
-set_output_delay {*}$core -min 0    [get_ports {issue_ready result_valid result_data* match_* scan_out*}]
+# Scan chains: the lanes' on ports 0 to 47, the top's core chains on 49 to
+# 71; port 48 is the ring chain's
+set core_scan_in  {}
+set core_scan_out {}
+for {set port 0} {$port < 72} {incr port} {
+  if {$port != 48} {
+    lappend core_scan_in  "scan_in\[$port\]"
+    lappend core_scan_out "scan_out\[$port\]"
+  }
+}
+
+set_input_delay  {*}$core -max 4000 [get_ports {issue_valid issue_op* load_* result_ready}]
+set_input_delay  {*}$core -min 0    [get_ports {issue_valid issue_op* load_* result_ready}]
+set_output_delay {*}$core -max 4000 [get_ports {issue_ready result_valid result_data* match_*}]
+set_output_delay {*}$core -min 0    [get_ports {issue_ready result_valid result_data* match_*}]
+set_input_delay  {*}$core -max 4000 [get_ports $core_scan_in]
+set_input_delay  {*}$core -min 0    [get_ports $core_scan_in]
+set_output_delay {*}$core -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0    [get_ports $core_scan_out]
 
 # ============================================================================
 # ring_clk ports, from the mean clock arrival
@@ -49,6 +64,12 @@ set_input_delay  {*}$ring -max 4000 [get_ports {ring_in* ring_shift ring_update}
 set_input_delay  {*}$ring -min 0    [get_ports {ring_in* ring_shift ring_update}]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0    [get_ports ring_out*]
+
+# Ring scan chain
+set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[48]}]
+set_input_delay  {*}$ring -min 0    [get_ports {scan_in[48]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[48]}]
+set_output_delay {*}$ring -min 0    [get_ports {scan_out[48]}]
 
 # ============================================================================
 # Asynchronous resets

@@ -107,3 +107,122 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the chains; the RTL ties the scan outputs low"
+
+# ============================================================================
+# Power
+# ============================================================================
+# Each rail has a bump every 50 um both ways, the VSS grid half a pitch off the
+# VDD grid; a bump feeds every M9 strap of its rail under its 16 um pad, at
+# the pad's centre line (make top-power-sources).
+[power]
+sources.VDD = [
+  ["M9", 31.080, 25.000], ["M9", 24.680, 25.000], ["M9", 18.280, 25.000], ["M9", 82.280, 25.000],
+  ["M9", 75.880, 25.000], ["M9", 69.480, 25.000], ["M9", 127.080, 25.000], ["M9", 120.680, 25.000],
+  ["M9", 178.280, 25.000], ["M9", 171.880, 25.000], ["M9", 229.480, 25.000], ["M9", 223.080, 25.000],
+  ["M9", 280.680, 25.000], ["M9", 274.280, 25.000], ["M9", 267.880, 25.000], ["M9", 331.880, 25.000],
+  ["M9", 325.480, 25.000], ["M9", 319.080, 25.000], ["M9", 376.680, 25.000], ["M9", 370.280, 25.000],
+  ["M9", 427.880, 25.000], ["M9", 421.480, 25.000], ["M9", 479.080, 25.000], ["M9", 472.680, 25.000],
+  ["M9", 530.280, 25.000], ["M9", 523.880, 25.000], ["M9", 517.480, 25.000], ["M9", 581.480, 25.000],
+  ["M9", 575.080, 25.000], ["M9", 568.680, 25.000], ["M9", 632.680, 25.000], ["M9", 626.280, 25.000],
+  ["M9", 619.880, 25.000], ["M9", 677.480, 25.000], ["M9", 671.080, 25.000], ["M9", 728.680, 25.000],
+  ["M9", 722.280, 25.000], ["M9", 779.880, 25.000], ["M9", 773.480, 25.000], ["M9", 767.080, 25.000],
+  ["M9", 831.080, 25.000], ["M9", 824.680, 25.000], ["M9", 818.280, 25.000], ["M9", 882.280, 25.000],
+  ["M9", 875.880, 25.000], ["M9", 869.480, 25.000], ["M9", 927.080, 25.000], ["M9", 920.680, 25.000],
+  ["M9", 978.280, 25.000], ["M9", 971.880, 25.000], ["M9", 31.080, 75.000], ["M9", 24.680, 75.000],
+  ["M9", 18.280, 75.000], ["M9", 82.280, 75.000], ["M9", 75.880, 75.000], ["M9", 69.480, 75.000],
+  ["M9", 127.080, 75.000], ["M9", 120.680, 75.000], ["M9", 178.280, 75.000], ["M9", 171.880, 75.000],
+  ["M9", 229.480, 75.000], ["M9", 223.080, 75.000], ["M9", 280.680, 75.000], ["M9", 274.280, 75.000],
+  ["M9", 267.880, 75.000], ["M9", 331.880, 75.000], ["M9", 325.480, 75.000], ["M9", 319.080, 75.000],
+  ["M9", 376.680, 75.000], ["M9", 370.280, 75.000], ["M9", 427.880, 75.000], ["M9", 421.480, 75.000],
+  ["M9", 479.080, 75.000], ["M9", 472.680, 75.000], ["M9", 530.280, 75.000], ["M9", 523.880, 75.000],
+  ["M9", 517.480, 75.000], ["M9", 581.480, 75.000], ["M9", 575.080, 75.000], ["M9", 568.680, 75.000],
+  ["M9", 632.680, 75.000], ["M9", 626.280, 75.000], ["M9", 619.880, 75.000], ["M9", 677.480, 75.000],
+  ["M9", 671.080, 75.000], ["M9", 728.680, 75.000], ["M9", 722.280, 75.000], ["M9", 779.880, 75.000],
+  ["M9", 773.480, 75.000], ["M9", 767.080, 75.000], ["M9", 831.080, 75.000], ["M9", 824.680, 75.000],
+  ["M9", 818.280, 75.000], ["M9", 882.280, 75.000], ["M9", 875.880, 75.000], ["M9", 869.480, 75.000],
+  ["M9", 927.080, 75.000], ["M9", 920.680, 75.000], ["M9", 978.280, 75.000], ["M9", 971.880, 75.000],
+  ["M9", 31.080, 125.000], ["M9", 24.680, 125.000], ["M9", 18.280, 125.000], ["M9", 82.280, 125.000],
+  ["M9", 75.880, 125.000], ["M9", 69.480, 125.000], ["M9", 127.080, 125.000], ["M9", 120.680, 125.000],
+  ["M9", 178.280, 125.000], ["M9", 171.880, 125.000], ["M9", 229.480, 125.000], ["M9", 223.080, 125.000],
+  ["M9", 280.680, 125.000], ["M9", 274.280, 125.000], ["M9", 267.880, 125.000], ["M9", 331.880, 125.000],
+  ["M9", 325.480, 125.000], ["M9", 319.080, 125.000], ["M9", 376.680, 125.000], ["M9", 370.280, 125.000],
+  ["M9", 427.880, 125.000], ["M9", 421.480, 125.000], ["M9", 479.080, 125.000], ["M9", 472.680, 125.000],
+  ["M9", 530.280, 125.000], ["M9", 523.880, 125.000], ["M9", 517.480, 125.000], ["M9", 581.480, 125.000],
+  ["M9", 575.080, 125.000], ["M9", 568.680, 125.000], ["M9", 632.680, 125.000], ["M9", 626.280, 125.000],
+  ["M9", 619.880, 125.000], ["M9", 677.480, 125.000], ["M9", 671.080, 125.000], ["M9", 728.680, 125.000],
+  ["M9", 722.280, 125.000], ["M9", 779.880, 125.000], ["M9", 773.480, 125.000], ["M9", 767.080, 125.000],
+  ["M9", 831.080, 125.000], ["M9", 824.680, 125.000], ["M9", 818.280, 125.000], ["M9", 882.280, 125.000],
+  ["M9", 875.880, 125.000], ["M9", 869.480, 125.000], ["M9", 927.080, 125.000], ["M9", 920.680, 125.000],
+  ["M9", 978.280, 125.000], ["M9", 971.880, 125.000], ["M9", 31.080, 175.000], ["M9", 24.680, 175.000],
+  ["M9", 18.280, 175.000], ["M9", 82.280, 175.000], ["M9", 75.880, 175.000], ["M9", 69.480, 175.000],
+  ["M9", 127.080, 175.000], ["M9", 120.680, 175.000], ["M9", 178.280, 175.000], ["M9", 171.880, 175.000],
+  ["M9", 229.480, 175.000], ["M9", 223.080, 175.000], ["M9", 280.680, 175.000], ["M9", 274.280, 175.000],
+  ["M9", 267.880, 175.000], ["M9", 331.880, 175.000], ["M9", 325.480, 175.000], ["M9", 319.080, 175.000],
+  ["M9", 376.680, 175.000], ["M9", 370.280, 175.000], ["M9", 427.880, 175.000], ["M9", 421.480, 175.000],
+  ["M9", 479.080, 175.000], ["M9", 472.680, 175.000], ["M9", 530.280, 175.000], ["M9", 523.880, 175.000],
+  ["M9", 517.480, 175.000], ["M9", 581.480, 175.000], ["M9", 575.080, 175.000], ["M9", 568.680, 175.000],
+  ["M9", 632.680, 175.000], ["M9", 626.280, 175.000], ["M9", 619.880, 175.000], ["M9", 677.480, 175.000],
+  ["M9", 671.080, 175.000], ["M9", 728.680, 175.000], ["M9", 722.280, 175.000], ["M9", 779.880, 175.000],
+  ["M9", 773.480, 175.000], ["M9", 767.080, 175.000], ["M9", 831.080, 175.000], ["M9", 824.680, 175.000],
+  ["M9", 818.280, 175.000], ["M9", 882.280, 175.000], ["M9", 875.880, 175.000], ["M9", 869.480, 175.000],
+  ["M9", 927.080, 175.000], ["M9", 920.680, 175.000], ["M9", 978.280, 175.000], ["M9", 971.880, 175.000],
+]
+sources.VSS = [
+  ["M9", 53.480, 50.000], ["M9", 47.080, 50.000], ["M9", 104.680, 50.000], ["M9", 98.280, 50.000],
+  ["M9", 155.880, 50.000], ["M9", 149.480, 50.000], ["M9", 143.080, 50.000], ["M9", 207.080, 50.000],
+  ["M9", 200.680, 50.000], ["M9", 194.280, 50.000], ["M9", 251.880, 50.000], ["M9", 245.480, 50.000],
+  ["M9", 303.080, 50.000], ["M9", 296.680, 50.000], ["M9", 354.280, 50.000], ["M9", 347.880, 50.000],
+  ["M9", 405.480, 50.000], ["M9", 399.080, 50.000], ["M9", 392.680, 50.000], ["M9", 456.680, 50.000],
+  ["M9", 450.280, 50.000], ["M9", 443.880, 50.000], ["M9", 507.880, 50.000], ["M9", 501.480, 50.000],
+  ["M9", 495.080, 50.000], ["M9", 552.680, 50.000], ["M9", 546.280, 50.000], ["M9", 603.880, 50.000],
+  ["M9", 597.480, 50.000], ["M9", 655.080, 50.000], ["M9", 648.680, 50.000], ["M9", 642.280, 50.000],
+  ["M9", 706.280, 50.000], ["M9", 699.880, 50.000], ["M9", 693.480, 50.000], ["M9", 757.480, 50.000],
+  ["M9", 751.080, 50.000], ["M9", 744.680, 50.000], ["M9", 802.280, 50.000], ["M9", 795.880, 50.000],
+  ["M9", 853.480, 50.000], ["M9", 847.080, 50.000], ["M9", 904.680, 50.000], ["M9", 898.280, 50.000],
+  ["M9", 955.880, 50.000], ["M9", 949.480, 50.000], ["M9", 943.080, 50.000], ["M9", 53.480, 100.000],
+  ["M9", 47.080, 100.000], ["M9", 104.680, 100.000], ["M9", 98.280, 100.000], ["M9", 155.880, 100.000],
+  ["M9", 149.480, 100.000], ["M9", 143.080, 100.000], ["M9", 207.080, 100.000], ["M9", 200.680, 100.000],
+  ["M9", 194.280, 100.000], ["M9", 251.880, 100.000], ["M9", 245.480, 100.000], ["M9", 303.080, 100.000],
+  ["M9", 296.680, 100.000], ["M9", 354.280, 100.000], ["M9", 347.880, 100.000], ["M9", 405.480, 100.000],
+  ["M9", 399.080, 100.000], ["M9", 392.680, 100.000], ["M9", 456.680, 100.000], ["M9", 450.280, 100.000],
+  ["M9", 443.880, 100.000], ["M9", 507.880, 100.000], ["M9", 501.480, 100.000], ["M9", 495.080, 100.000],
+  ["M9", 552.680, 100.000], ["M9", 546.280, 100.000], ["M9", 603.880, 100.000], ["M9", 597.480, 100.000],
+  ["M9", 655.080, 100.000], ["M9", 648.680, 100.000], ["M9", 642.280, 100.000], ["M9", 706.280, 100.000],
+  ["M9", 699.880, 100.000], ["M9", 693.480, 100.000], ["M9", 757.480, 100.000], ["M9", 751.080, 100.000],
+  ["M9", 744.680, 100.000], ["M9", 802.280, 100.000], ["M9", 795.880, 100.000], ["M9", 853.480, 100.000],
+  ["M9", 847.080, 100.000], ["M9", 904.680, 100.000], ["M9", 898.280, 100.000], ["M9", 955.880, 100.000],
+  ["M9", 949.480, 100.000], ["M9", 943.080, 100.000], ["M9", 53.480, 150.000], ["M9", 47.080, 150.000],
+  ["M9", 104.680, 150.000], ["M9", 98.280, 150.000], ["M9", 155.880, 150.000], ["M9", 149.480, 150.000],
+  ["M9", 143.080, 150.000], ["M9", 207.080, 150.000], ["M9", 200.680, 150.000], ["M9", 194.280, 150.000],
+  ["M9", 251.880, 150.000], ["M9", 245.480, 150.000], ["M9", 303.080, 150.000], ["M9", 296.680, 150.000],
+  ["M9", 354.280, 150.000], ["M9", 347.880, 150.000], ["M9", 405.480, 150.000], ["M9", 399.080, 150.000],
+  ["M9", 392.680, 150.000], ["M9", 456.680, 150.000], ["M9", 450.280, 150.000], ["M9", 443.880, 150.000],
+  ["M9", 507.880, 150.000], ["M9", 501.480, 150.000], ["M9", 495.080, 150.000], ["M9", 552.680, 150.000],
+  ["M9", 546.280, 150.000], ["M9", 603.880, 150.000], ["M9", 597.480, 150.000], ["M9", 655.080, 150.000],
+  ["M9", 648.680, 150.000], ["M9", 642.280, 150.000], ["M9", 706.280, 150.000], ["M9", 699.880, 150.000],
+  ["M9", 693.480, 150.000], ["M9", 757.480, 150.000], ["M9", 751.080, 150.000], ["M9", 744.680, 150.000],
+  ["M9", 802.280, 150.000], ["M9", 795.880, 150.000], ["M9", 853.480, 150.000], ["M9", 847.080, 150.000],
+  ["M9", 904.680, 150.000], ["M9", 898.280, 150.000], ["M9", 955.880, 150.000], ["M9", 949.480, 150.000],
+  ["M9", 943.080, 150.000], ["M9", 53.480, 200.000], ["M9", 47.080, 200.000], ["M9", 104.680, 200.000],
+  ["M9", 98.280, 200.000], ["M9", 155.880, 200.000], ["M9", 149.480, 200.000], ["M9", 143.080, 200.000],
+  ["M9", 207.080, 200.000], ["M9", 200.680, 200.000], ["M9", 194.280, 200.000], ["M9", 251.880, 200.000],
+  ["M9", 245.480, 200.000], ["M9", 303.080, 200.000], ["M9", 296.680, 200.000], ["M9", 354.280, 200.000],
+  ["M9", 347.880, 200.000], ["M9", 405.480, 200.000], ["M9", 399.080, 200.000], ["M9", 392.680, 200.000],
+  ["M9", 456.680, 200.000], ["M9", 450.280, 200.000], ["M9", 443.880, 200.000], ["M9", 507.880, 200.000],
+  ["M9", 501.480, 200.000], ["M9", 495.080, 200.000], ["M9", 552.680, 200.000], ["M9", 546.280, 200.000],
+  ["M9", 603.880, 200.000], ["M9", 597.480, 200.000], ["M9", 655.080, 200.000], ["M9", 648.680, 200.000],
+  ["M9", 642.280, 200.000], ["M9", 706.280, 200.000], ["M9", 699.880, 200.000], ["M9", 693.480, 200.000],
+  ["M9", 757.480, 200.000], ["M9", 751.080, 200.000], ["M9", 744.680, 200.000], ["M9", 802.280, 200.000],
+  ["M9", 795.880, 200.000], ["M9", 853.480, 200.000], ["M9", 847.080, 200.000], ["M9", 904.680, 200.000],
+  ["M9", 898.280, 200.000], ["M9", 955.880, 200.000], ["M9", 949.480, 200.000], ["M9", 943.080, 200.000],
+]
+
+# ============================================================================
+# Faults of the project's own checks
+# ============================================================================
+[[fault]]
+name    = "channel_too_wide"
+build   = "python3 tests/faults/widen_channel.py build/string_match_unit/results/asap7/string_match_unit/base/6_final.def"
+command = "python3 scripts/check_channels.py build/string_match_unit/results/asap7/string_match_unit/base/6_final.def"
+says    = "is over 12 um"
+needs   = ["build/string_match_unit/results/asap7/string_match_unit/base/6_final.def"]

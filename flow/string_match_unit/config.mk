@@ -6,7 +6,7 @@ TOP_FLOW_DIR                    := $(abspath $(dir $(DESIGN_CONFIG)))
 COMMON_FLOW_DIR                 := $(abspath $(TOP_FLOW_DIR)/../common)
 PROJECT_DIR                     := $(abspath $(TOP_FLOW_DIR)/../..)
 TOP_BUILD_DIR                   ?= $(PROJECT_DIR)/build/string_match_unit
-LANE_VIEW_DIR                   ?= $(PROJECT_DIR)/build/match_lane/views
+export LANE_VIEW_DIR            ?= $(PROJECT_DIR)/build/match_lane/views
 LANE_RESULTS_DIR                ?= $(PROJECT_DIR)/build/match_lane/results/asap7/match_lane/base
 
 # ----------------------------------------------------------------------------
@@ -21,10 +21,12 @@ export CORNER                    = WC
 export CORNERS                   = slow fast
 
 # The platform sets its own list after this file; override keeps this one.
-# DFFHQx4 has no scan twin. Registers and clock buffers stay LVT.
-override export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
+# DFFHQx4 has no scan twin. Registers, clock gates and clock buffers stay
+# LVT; the clock gates are free for the tree to size and copy.
+override export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* \
                                    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL \
-                                   SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+                                   SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL \
+                                   ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 
 LANE_LEF                         = $(LANE_VIEW_DIR)/match_lane.lef
 LANE_SLOW_LIB                    = $(LANE_VIEW_DIR)/match_lane_slow.lib
@@ -43,6 +45,10 @@ export FAST_LIB_FILES            = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
 export SYNTH_NETLIST_FILES       = $(TOP_BUILD_DIR)/synth/string_match_unit.v
 export VERILOG_FILES             = $(SYNTH_NETLIST_FILES)
 export SDC_FILE                 ?= $(PROJECT_DIR)/constraints/string_match_unit.func.sdc
+
+# SDC_FILE is gone by the clock tree step; the timing repair after the
+# tree reads the constraints again under this name.
+export TOP_SDC_FILE              = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -65,6 +71,14 @@ export FOOTPRINT_TCL             = $(TOP_FLOW_DIR)/lanes.tcl
 export MACRO_ROWS_HALO_X         = 4.32
 export MACRO_ROWS_HALO_Y         = 0.54
 
+# The class table drives 136 pins along the south edge of every lane. The
+# lane budgets place it at the centre of the south band; left to itself it
+# follows the ring's shadow west, and the far lane's pins missed by 70 ps.
+export POST_MACRO_PLACE_TCL      = $(TOP_FLOW_DIR)/regions.tcl
+export TABLE_REGION_WIDTH        = 80.0
+export TABLE_REGION_HEIGHT       = 24.0
+export TABLE_REGION_GAP          = 12.0
+
 export PDN_TCL                   = $(TOP_FLOW_DIR)/pdn.tcl
 
 export POST_FLOORPLAN_TCL        = $(COMMON_FLOW_DIR)/scan_swap.tcl
@@ -74,18 +88,53 @@ export NORTH_PIN_ORDER           = $(TOP_BUILD_DIR)/north_pin_order.txt
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY             = 0.60
+# 0.50 spreads the sequencer and the class table under the lanes' south
+# pins, where global routing ran full at 0.60.
+export PLACE_DENSITY             = 0.50
+export PRE_GLOBAL_PLACE_TCL      = $(TOP_FLOW_DIR)/estimates.tcl
 
-# The lanes' chains take scan ports 0 to 47; the top's own follow them.
+# The lanes' chains take scan ports 0 to 47; the top's own follow them,
+# the ring domain's first. No chain ends on a synchronizer's first stage.
 export SCAN_CHAINS               = 24
 export SCAN_PORT_OFFSET          = 48
 export SCAN_MAX_LENGTH           = 600
 export SCAN_PORT_BUFFER          = BUFx2_ASAP7_75t_L
-export POST_GLOBAL_PLACE_TCL     = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_NO_TAIL              = *stage1_q*
+export POST_GLOBAL_PLACE_TCL     = $(TOP_FLOW_DIR)/scan_chains.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree builder spends skew on timing unless -max_skew bounds it. The
+# lanes' views carry their own tree, which the builder adds to their clock
+# pins; 10 ps keeps the top registers that face a lane within the budgets'
+# skew term of the lane's own. A gate with 256 registers behind it is
+# clocked 100 to 130 ps ahead of them, which load_valid, the enable of the
+# load slices' gates, can hardly afford; the tree may size the gates and
+# copy them nearer their registers.
+export CTS_ARGS                  = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                                   -max_skew 10 -clone_clock_gates
+export SKIP_CTS_REPAIR_TIMING    = 1
+export PRE_CTS_TCL               = $(TOP_FLOW_DIR)/estimates.tcl
+
+# A small hold margin, since global routing and the routed repair check hold
+# again; setup keeps 15 ps for what extraction adds to the global routes.
+export HOLD_SLACK_MARGIN         = 5
+export SETUP_SLACK_MARGIN        = 15
+export POST_CTS_TCL              = $(TOP_FLOW_DIR)/post_cts.tcl
+export PORT_BUFFER_CELL          = BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+export SKIP_INCREMENTAL_REPAIR   = 1
+export PRE_GLOBAL_ROUTE_TCL      = $(TOP_FLOW_DIR)/estimates.tcl
+export POST_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/post_grt.tcl
+export LANE_CLOCK_DELAY_CELL     = BUFx4_ASAP7_75t_L
+export POST_DETAIL_ROUTE_TCL     = $(TOP_FLOW_DIR)/post_route.tcl
+export ROUTED_SETUP_MARGIN       = 5
+export ROUTED_HOLD_MARGIN        = 2
+
 export MIN_ROUTING_LAYER         = M2
 export MIN_CLK_ROUTING_LAYER     = M4
 export MAX_ROUTING_LAYER         = M7

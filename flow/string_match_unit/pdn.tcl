@@ -42,8 +42,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # The lanes' supply pins are their M6 straps; the core grid's M7 straps
 # cross them and drop vias. The halo keeps the top's M5 straps clear of the
-# lanes' edge pins.
+# lanes' edge pins, and the ends of its M6 straps in the channels clear of
+# the lanes' M6 obstruction, which a strap cut at the edge broke by 32 nm.
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells {match_lane} \
-  -orient {R0} -halo {0 0.54 0 0.54}
+  -orient {R0} -halo {0.54 0.54 0.54 0.54}
 
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078

@@ -19,28 +19,53 @@ LANE_VIEWS       := build/match_lane/views
 TOP_MACRO_LEFS   := $(LANE_VIEWS)/match_lane.lef
 TOP_MACRO_LIBS   := $(LANE_VIEWS)/match_lane_slow.lib
 TOP_LANE_VIEWS   := $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(LANE_VIEWS)/match_lane_fast.lib
+TOP_LANE_GDS     := build/match_lane/results/asap7/match_lane/base/6_final.gds
 
-TOP_FLOORPLAN_HOOKS := flow/$(TOP)/lanes.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pins.tcl \
-                       flow/common/scan_swap.tcl
-TOP_PLACE_HOOKS     := flow/common/scan_stitch.tcl
+TOP_FLOORPLAN_HOOKS := flow/$(TOP)/lanes.tcl flow/$(TOP)/regions.tcl flow/$(TOP)/pdn.tcl \
+                       flow/$(TOP)/pins.tcl flow/common/scan_swap.tcl
+TOP_PLACE_HOOKS     := flow/$(TOP)/estimates.tcl flow/$(TOP)/scan_chains.tcl flow/common/scan_stitch.tcl
+TOP_CTS_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/post_cts.tcl
+TOP_GRT_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/post_grt.tcl flow/$(TOP)/lane_clocks.tcl
+TOP_ROUTE_HOOKS     := flow/$(TOP)/post_route.tcl
 
 top_flow          = $(call pnr_flow,$(TOP_CONFIG),$(TOP_DIR),SDC_FILE=$(abspath $(TOP_SDC)) \
                       TOP_BUILD_DIR=$(abspath $(TOP_DIR)) LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) $(1))
 
-.PHONY: top top-synth top-floorplan top-place top-pin-order top-power-sources clean-top
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-pin-order \
+        top-power-sources top-timing top-timing-cts top-timing-grt top-timing-final top-image \
+        top-final-image clean-top
 
-top: top-place
+top: top-gds
 
 top-synth:         $(TOP_NETLIST)
 top-floorplan:     $(TOP_RESULTS)/2_floorplan.odb
 top-place:         $(TOP_RESULTS)/3_place.odb
+top-cts:           $(TOP_RESULTS)/4_cts.odb
+top-grt:           $(TOP_RESULTS)/5_1_grt.odb
+top-route:         $(TOP_RESULTS)/5_route.odb
+top-gds:           $(TOP_RESULTS)/6_final.gds
 top-pin-order:     $(TOP_DIR)/north_pin_order.txt
 top-power-sources: $(TOP_DIR)/power_sources.toml
 
 # ----------------------------------------------------------------------------
+# Lane views and layout, as the lane's own targets left them
+# ----------------------------------------------------------------------------
+# Their content is stamped here and never remade from the top, which would
+# start the lane's flow again.
+$(TOP_STAMPS)/lane_views.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TOP_LANE_VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_STAMPS)/lane_gds.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TOP_LANE_GDS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
 # Synthesis, lanes as black boxes with their slow view
 # ----------------------------------------------------------------------------
-$(TOP_STAMPS)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(TOP_LANE_VIEWS) tools/synth.tcl \
+$(TOP_STAMPS)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(TOP_STAMPS)/lane_views.sum tools/synth.tcl \
                          $(PLATFORM_STAMP) FORCE
 	$(content_stamp)
 
@@ -56,7 +81,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sum $(PLATFORM_DONE)
 # Floorplan: lane row, taps, grid, pins and the scan swap
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/floorplan.sum: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) \
-                             $(TOP_LANE_VIEWS) FORCE
+                             $(TOP_STAMPS)/lane_views.sum FORCE
 	$(content_stamp)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sum
@@ -81,6 +106,89 @@ $(TOP_STAMPS)/place.sum: $(TOP_CONFIG) $(TOP_PLACE_HOOKS) FORCE
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sum
 	$(call top_flow,do-place)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS merged with the lanes'
+# ----------------------------------------------------------------------------
+# Global routing is judged before the detailed route, which starts from its
+# saved database.
+$(TOP_STAMPS)/cts.sum: $(TOP_CONFIG) $(TOP_CTS_HOOKS) FORCE
+	$(content_stamp)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sum
+	$(call top_flow,do-cts)
+
+$(TOP_STAMPS)/grt.sum: $(TOP_CONFIG) $(TOP_GRT_HOOKS) FORCE
+	$(content_stamp)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sum
+	$(call top_flow,do-5_1_grt)
+
+$(TOP_STAMPS)/route.sum: $(TOP_CONFIG) $(TOP_ROUTE_HOOKS) FORCE
+	$(content_stamp)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
+	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/lane_gds.sum
+	$(call top_flow,do-finish do-gds)
+
+# ----------------------------------------------------------------------------
+# Timing reports of the saved stages
+# ----------------------------------------------------------------------------
+# reports/STAGE_CORNER.rpt: one corner, the lanes' view of it, the committed
+# constraints and the stage's own parasitics; behind the tree, the lanes'
+# clock balance too
+TOP_REPORTS      := $(TOP_DIR)/reports
+TOP_STAGE_place  := 3_place
+TOP_STAGE_cts    := 4_cts
+TOP_STAGE_grt    := 5_1_grt
+TOP_STAGE_final  := 6_final
+TOP_WIRES_place  := placement
+TOP_WIRES_cts    := placement
+TOP_WIRES_grt    := global_routing
+TOP_WIRES_final  := $(abspath $(TOP_RESULTS))/6_final.spef
+TOP_TREE_place   := 0
+TOP_TIMING_HOOKS := flow/$(TOP)/stage_timing.tcl flow/$(TOP)/estimates.tcl flow/$(TOP)/clock_balance.tcl \
+                    flow/$(TOP)/lane_clocks.tcl flow/common/read_corner.tcl
+
+top-timing:       $(TOP_REPORTS)/place_slow.rpt
+top-timing-cts:   $(TOP_REPORTS)/cts_slow.rpt $(TOP_REPORTS)/cts_fast.rpt
+top-timing-grt:   $(TOP_REPORTS)/grt_slow.rpt $(TOP_REPORTS)/grt_fast.rpt
+top-timing-final: $(foreach corner,slow typical fast,$(TOP_REPORTS)/final_$(corner).rpt)
+
+define top_report
+$(TOP_REPORTS)/$(1)_$(2).rpt: $(TOP_RESULTS)/$(TOP_STAGE_$(1)).odb $(TOP_SDC) $(TOP_TIMING_HOOKS)
+	@mkdir -p $$(@D)
+	STAGE_ODB=$$(abspath $$<) STAGE_SDC=$$(abspath $(TOP_SDC)) STAGE_WIRES=$(TOP_WIRES_$(1)) \
+	STAGE_TREE=$(or $(TOP_TREE_$(1)),1) PLATFORM_DIR=$$(abspath $(PLATFORM_DIR)) REPORT_CORNER=$(2) \
+	LANE_VIEW_DIR=$$(abspath $(LANE_VIEWS)) \
+	  $$(call pnr_script,flow/$(TOP)/stage_timing.tcl) > $$@
+endef
+
+$(foreach stage,place cts grt final,$(foreach corner,slow typical fast,\
+  $(eval $(call top_report,$(stage),$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Pictures of the placed and the routed top
+# ----------------------------------------------------------------------------
+# 0.2 um a pixel: 4,960 pixels across the die, every cell drawn
+top-image:       $(TOP_DIR)/$(TOP)_place.png
+top-final-image: $(TOP_DIR)/$(TOP)_final.png
+
+$(TOP_DIR)/$(TOP)_place.def: $(TOP_RESULTS)/3_place.odb flow/common/write_def.tcl
+	STAGE_ODB=$(abspath $<) DEF_OUT=$(abspath $@) \
+	  $(call pnr_script,flow/common/write_def.tcl) > $(@:.def=.def.log) 2>&1
+
+$(TOP_DIR)/$(TOP)_final.def: $(TOP_RESULTS)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_DIR)/$(TOP)_%.png: $(TOP_DIR)/$(TOP)_%.def flow/$(TOP)/save_image.tcl
+	DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	LANE_LEF=$(abspath $(TOP_MACRO_LEFS)) IMAGE_WIRES=$(if $(filter final,$*),true,false) \
+	IMAGE_RESOLUTION=0.2 \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/$(TOP)/save_image.tcl \
+	  > $(@:.png=.png.log) 2>&1
 
 # ----------------------------------------------------------------------------
 # Cleaning

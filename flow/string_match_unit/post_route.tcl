@@ -1,0 +1,22 @@
+# ============================================================================
+# post_route.tcl -- timing repair on the extracted routes
+# ============================================================================
+
+# Extraction still moves a few port paths and lane results by 5 to 10 ps
+# against the global routes. The repair reads the committed constraints on
+# the present tree, with the shift paths free as before, and routes again
+# only what it changes.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# As before the route, hold cells go only where hold is missed. Rounds are
+# made for any gain, since the ends that miss do so by a few ps at most.
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] -hold_args -hold_missed_only \
+  -all_gains
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
