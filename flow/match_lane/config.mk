@@ -45,13 +45,13 @@ export LANE_SDC_FILE             = $(SDC_FILE)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core 110.16 x 136.08 um: 54% utilization by the synthesized cells, taps
-# and SRAMs. SRAM columns of 94.68 um with the gap between the macros, north
-# region 21.06 um, south 20.34 um.
-export DIE_AREA                  = 0 0 112.32 138.24
-export CORE_AREA                 = 1.08 1.08 111.24 137.16
+# Core 110.16 x 147.42 um: 54% utilization on the routed lane, with scan
+# flops, taps, tree and hold buffers in. SRAM columns of 94.68 um with the
+# gap between the macros, north region 26.46 um, south 26.28 um.
+export DIE_AREA                  = 0 0 112.32 149.58
+export CORE_AREA                 = 1.08 1.08 111.24 148.50
 
-export LANE_NORTH_HEIGHT         = 21.06
+export LANE_NORTH_HEIGHT         = 26.46
 export LANE_SRAM_GAP             = 1.08
 export LANE_PIN_KEEPOUT          = 2.16
 export LANE_HOLD_BAND            = 4.32
