@@ -558,3 +558,51 @@ clock-skew:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "SKEW PASS: $$sessions sessions"; \
 	else echo "SKEW FAIL: $$failed of $$sessions sessions"; exit 1; fi
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+# Rebuilds both levels to GDS, runs the sign-off command on the lane and then
+# the top (one whole run at a time: the top's levels check reads the lane's
+# report), then the project's own checks. Each step runs even when an
+# earlier one failed, and the target fails if any did.
+SIGNOFF_THREADS ?= 8
+TOP_FINAL_DEF    = build/string_match_unit/results/asap7/string_match_unit/base/6_final.def
+
+.PHONY: signoff signoff-lane signoff-top signoff-scripts images
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) lane-gds lane-views top-gds || status=1; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+signoff-lane:
+	signoff run signoff/$(LANE).toml -j $(SIGNOFF_THREADS)
+
+signoff-top:
+	signoff run signoff/string_match_unit.toml -j $(SIGNOFF_THREADS)
+
+signoff-scripts:
+	@status=0; \
+	for target in xcheck xcheck-netlist scan-lane scan-top flat-timing clock-skew; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(PYTHON) scripts/check_floorplan.py $(LANE) $(LANE_RESULTS)/6_final.def $(LANE_CONFIG) \
+	  --platform $(PLATFORM_DIR) --only utilization,sram_orientation,pin_sides,pin_order,scan_chains,routing_layers || status=1; \
+	$(PYTHON) scripts/check_vt_share.py $(LANE_RESULTS)/6_final.def || status=1; \
+	$(PYTHON) scripts/check_vt_share.py $(TOP_FINAL_DEF) || status=1; \
+	$(PYTHON) scripts/check_channels.py $(TOP_FINAL_DEF) --lef $(LANE_VIEWS)/$(LANE).lef || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures for the documents
+# ----------------------------------------------------------------------------
+# Scaled copies of the layout pictures, committed under doc/images; they need
+# ImageMagick's convert.
+images: lane-final-image top-final-image
+	@mkdir -p doc/images
+	convert $(LANE_DIR)/$(LANE)_final.png -resize 480x doc/images/match_lane.png
+	convert build/string_match_unit/string_match_unit_final.png -resize 1600x doc/images/string_match_unit.png

@@ -195,3 +195,15 @@ $(TOP_DIR)/$(TOP)_%.png: $(TOP_DIR)/$(TOP)_%.def flow/$(TOP)/save_image.tcl
 # ----------------------------------------------------------------------------
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# ----------------------------------------------------------------------------
+# Planned critical paths at placement and after routing
+# ----------------------------------------------------------------------------
+top-paths: $(TOP_REPORTS)/paths_place_slow.rpt $(TOP_REPORTS)/paths_final_slow.rpt
+
+$(TOP_REPORTS)/paths_%_slow.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.gds scripts/report_paths.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	STAGE_ODB=$(abspath $(TOP_RESULTS))/$(TOP_STAGE_$*).odb STAGE_SDC=$(abspath $(TOP_SDC)) \
+	STAGE_WIRES=$(TOP_WIRES_$*) STAGE_TREE=$(or $(TOP_TREE_$*),1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	REPORT_CORNER=slow LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) \
+	  $(call pnr_script,scripts/report_paths.tcl) > $@
