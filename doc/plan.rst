@@ -203,3 +203,132 @@ once no beat is in flight, and then raises the acknowledge. After a core
 reset, the core raises a copy request, which is synchronized into the ring
 domain and makes the ring side raise the request again with the shadow
 unchanged.
+
+7 Sizes
+=======
+
+The lane count is eight, the only value that gives 16,384-bit registers,
+2,048-bit buses and 32 macros. The first synthesis came out well under the
+requirements' estimates, so the planned sizes below are corrected to the
+synthesized counts. Nothing was added to reach the estimate. The lane is
+smaller than planned because its summary is the three-bit end state
+(section 2) and because one payload register per stage carries data, class
+bits or byte states, whichever the beat's kind needs.
+
+The table below compares the estimate with the synthesized and routed
+counts (standard cells, without taps, fill and decap).
+
+=====================  ==========  ============  ==============
+Level                  Estimate    Synthesized   Routed
+=====================  ==========  ============  ==============
+``match_lane``         24,000      12,291        16,652
+``string_match_unit``  18,000      21,714        46,291
+Unit, all levels       210,000     120,042       179,507
+=====================  ==========  ============  ==============
+
+A lane holds 2,792 registers, of which 2,560 sit in ten 256-bit stages
+(two write registers, two buffer slots and the edge-4 to edge-9 payloads)
+and 136 in the class table copy. The top holds 11,128 registers, of which
+8,192 are the result queue and 2,048 the load register. With taps, the unit
+places 205,580 standard-cell instances and 32 SRAMs. Of the top's routed
+cells, 15,326 are hold cells on the bus bits and scan links, which the
+estimate of the requirements counted in the top.
+
+8 Floorplan
+===========
+
+8.1 Lane
+--------
+
+The lane's core is 110.16 x 147.42 um inside a die of 112.32 x 149.58 um.
+Its width is set by the SRAM columns (2 x 33.25 um) and a centre column of
+43.66 um, which holds 2.16 um of pin keep-out and a 4.32 um band for hold
+buffers beside each column. The height gives 54% utilization on the routed
+lane: 2,485 um2 of standard cells and taps and 6,224 um2 of SRAM in a core
+of 16,240 um2 is 53.6%. A first core of 136.08 um height, sized from the
+synthesized cells, came out at 58.2% once scan flops, taps, clock tree and
+hold buffers were in.
+
+The SRAMs stand in two columns flush with the west and east core edges,
+the west pair mirrored (MY) so that every pin edge faces the centre. The
+two macros of a column are 1.08 um apart, because the lowest read-data pin
+of the upper macro otherwise lies 48 nm from the obstruction of the lower
+one. The north region (26.46 um) holds the two write registers and the
+result register under the bus pins, the centre of the SRAM band holds the
+read data register, and the south region holds the end-state, carry-in and
+first-match registers. Each group is fenced at half density.
+
+The north edge carries ``wr_data`` and ``result`` interleaved by byte in
+byte order on M5, which crosses the SRAM columns above their M1 to M4
+obstruction. Every other pin is on the south edge. Signals route on M2 to
+M6.
+
+8.2 Top
+-------
+
+The die is 992 x 220 um (4.5:1) with a core inset of 1.08 um. The eight
+lanes stand in one row, lane 0 west, all R0, 8.208 um apart (the 8 um of
+the plan on the placement grid, under the 12 um limit), with their row
+hanging from a north strip of 12 um. The channels are blocked and hold no
+rows. Side columns of about 16.6 um keep taps at both row ends.
+
+The strip holds the load register and the result queue, each lane's slice
+above its lane: 2,048 and 8,192 scan flops with the output multiplexers and
+the port buffers, 5,205 um2 or 51% of its rows after global placement. The
+south band holds the operation queue, the beat sequencer and the core class
+table at the centre (the table in a region, so that it reaches lanes 0 and
+7 alike), the ring and its table copy, the carry logic along the lane row
+and the first-match tracking. Its height follows from the die ratio, which
+the requirements fix, rather than from its contents.
+
+The 4,205 north pins run west to east in the load-store unit's byte order:
+over each lane, load byte j and then result byte j, bit 0 west, on M5. The
+issue link and the load and result control pins stand over the channel
+between lanes 3 and 4, on M5 and M7. ``ring_*`` enter the west edge and
+``match_*`` leave the east edge on M4; clocks, resets and scan pins are on
+the south edge, each lane's scan pins under the lane. The pin order is
+written by the pin script into ``north_pin_order.txt`` beside the layout.
+
+9 Clocks
+========
+
+The lane's tree is built from LVT buffers with its wires estimated on M5.
+Every SRAM clock pin has its own buffer, fed one level below the clock
+source, so that the banks are clocked 63 to 82 ps ahead of the registers
+that drive their inputs. Each macro input needs 55 ps of hold (50 ps and
+the 10% derate of its typical view) at every corner. Hung on the register
+tree's leaves, the macros took 2,864 hold buffers and still missed hold by
+1.5 ps. Clocked early, they took none, and the macro inputs keep more than
+120 ps of setup slack.
+
+The top's tree is built with a 10 ps skew bound from the lanes' clock-tree
+delay in their Liberty views, with the clock gates of the load and result
+slices copied so that each slice enables its own gate. Its insertion is
+about 590 ps at the slow corner. Port registers stand within 14.1 ps of the
+mean arrival at every corner, against the limit of 30 ps. The plan asks for
+a lane's boundary registers and the top registers that face them to be
+within 10 ps. The mean offset is up to 14.4 ps at the slow corner and
+21.3 ps at the fast one, so this stays open (runs/top_closure.rst), and
+flat timing across the hierarchy meets hold at every boundary.
+
+10 Power
+========
+
+The lane has M1 and M2 rails and M5 and M6 straps. Its supply pins are the
+M6 straps, and M5 straps land on the SRAMs' M4 supply pins. The top adds M7
+straps and an M8 and M9 mesh over the die, drops vias onto the lanes' M6
+pins and is fed on its M9 straps from points on a 50 um grid for each rail.
+The 3% static drop of the requirements is shared out as 1.0% in a lane and
+2.0% at the top, since the drops add.
+
+11 Test
+=======
+
+Flops are replaced by scan flops after the floorplan and stitched by
+location after global placement. ASAP7's scan flop has only an inverted
+output, so the chains invert. A lane has six chains of 462 to 466 flops on
+its own scan ports, which the top carries straight to its ports 0 to 47.
+The top's own registers form chains on ports 48 to 71, with the ring-domain
+registers on a chain of their own. No chain holds more than 600 flops, and
+none ends on the first stage of a synchronizer. The clock gates take
+``scan_en`` on their test pin.

@@ -1,0 +1,42 @@
+.. ===========================================================================
+.. README.rst -- table of layout runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+1 Run table
+===========
+
+Every layout run that decided something is listed below, in order. Setup
+figures are at the slow corner and hold figures the worst over the corners,
+in ps, from the flow's own reports unless marked "sign-off". Overflow is the
+global router's, in edges over the adjusted capacity. Area is the standard
+cell area with taps, in um2. A dash means the stage was not reached. The
+record that names each run gives its paths, cause and fix.
+
+=====  =========  ================================  =========  ===============  ===========  ======  =====  ===  =======  ===================
+Run    Level      Change                            Reached    WNS              TNS          Hold    Ovfl   DRC  Area     Record
+=====  =========  ================================  =========  ===============  ===========  ======  =====  ===  =======  ===================
+L1     lane       first floorplan, 110 x 136 core   place      +35.0            0            -7.8    -      -    2,255    lane_floorplan
+L2     lane       class_table budget 570 ps         place      +28.0            0            -       -      -    2,259    lane_sram_clock
+L3     lane       SRAM clocks 3 levels above leaf   GRT        -0.6             -1.0         -1.4    199    -    2,525    lane_sram_clock
+L4     lane       no setup check from scan_in       GRT        +16.1            0            +10.3   169    -    2,513    lane_sram_clock
+L5     lane       SRAM clock 1 level below source   route      +30.2            0            +10.0   269    4    -        lane_sram_clock
+L6     lane       1.08 um gap between SRAMs         GDS        +53.8 sign-off   0            +7.7    256    0    2,497    lane_sram_clock
+L7     lane       core 147.42 um tall (54%)         GDS        +50.0 sign-off   0            +4.9    -      0    2,485    lane_utilization
+T1     top        real lane views, default tree     CTS        -60.6            -214         -65.9   -      -    -        top_closure
+T2     top        tree skew bound 10 ps             CTS        -60.4            -196         +9.8    -      -    7,886    top_closure
+T3     top        clock gate copies, hold margin 3  GRT        -21.1            -442         +3.1    10     -    8,455    top_closure
+T4     top        density 0.50, repair at GRT       GRT        -72.3            -3,238       +7.6    9      -    8,454    top_closure
+T5     top        class table region                GDS        -7.9             -300         +1.3    2      26   8,323    top_closure
+T6     top        extraction-rule estimates         GDS        -46.7            -1,323       +2.0    2      0    8,202    top_closure
+T7     top        SDC re-read at GRT                GDS        -20.4            -305         +5.8    3      0    8,221    top_closure
+T8     top        hold pads only on missed ends     GDS        -6.3 sign-off    -            +0.5    1      0    7,497    top_closure
+T13    top        load_valid on M6 and M7           GDS        +18.9 sign-off   0            +1.3    3      0    7,472    top_closure
+=====  =========  ================================  =========  ===============  ===========  ======  =====  ===  =======  ===================
+
+Runs T9 to T12 repaired the routed database and buffered ports that the
+flow had left bare; they ended near -2 ps and are described in the top's
+record.

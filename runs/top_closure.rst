@@ -1,0 +1,90 @@
+.. ===========================================================================
+.. top_closure.rst -- top level from the real lane views to sign-off
+.. ===========================================================================
+
+=====================================
+Runs T1 to T13: Top Timing Closure
+=====================================
+
+1 Clock tree and hold (T1, T2)
+==============================
+
+On the lanes' own views the tree builder made a tree of about 570 ps with
+the 5% derates on every stage, and hold repair stopped at its cell cap with
+7,646 cells and -65.9 ps left. The skew between the lanes' clock pins and
+the strip registers facing them was the cause. Run T2 built the tree with
+a 10 ps skew bound and a higher repair cap: hold went to +9.8 ps, at the
+cost of 21,894 hold cells, most of them on ``load_valid`` into the load
+slice clock gates.
+
+2 Clock gate copies and estimates (T3 to T6)
+============================================
+
+Run T3 copies the clock gates of the load and result slices, so each slice
+enables its own gate near its lane, and lowers the hold margin to 3 ps: the
+hold cells fell and setup reached -21.1 ps at global routing, with port
+registers 44 ps late. Run T4 spread placement (density 0.50) and showed the
+core class table drifting west toward the ring's shadow, which put lane 7's
+table pins 72 ps short. Run T5 holds the table in a region at the centre of
+the south band, as the plan places it, and reached GDS at -7.9 ps.
+
+Run T5's global routing estimates were pessimistic, so ``load_data`` was
+padded for hold it did not need. Run T6 takes the estimates from the
+extraction rules (the plain layer values were 100 ps off on the clock tree)
+and widens the power grid's halo, which removed 26 M6 spacing markers at
+lane 4.
+
+3 Port budgets (T7 to T13)
+==========================
+
+Run T6 showed ``match_index`` at -46.7 ps: the constraints had kept a mean
+arrival computed before the tree. Run T7 reads them again at global routing.
+Run T7's ``result_data`` outputs carried 60 to 145 ps of hold cells that no
+check needed, and run T8 pads only the ends that miss hold. Sign-off of run
+T8 then failed on ``load_valid`` and on two inputs with no buffer:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS -0.0063
+   FAIL  electrical   port issue_valid has no buffer; port ring_rst_n has no buffer
+
+Runs T9 to T12 buffered the ports that the flow had left bare and repaired
+the routed database; ``load_valid`` still missed by 2.3 ps. Run T13 keeps
+the ``load_valid`` nets on M6 and M7, and the sign-off of timing and layout
+passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       (port skew 19.4 ps, clock slew 33 ps)
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  sdc          21 of 21 items passed
+   figures: die_area_um2=2.1824e+05 cell_area_um2=7228.1 power_mw=12.38
+            setup_slack_ns=0.018868 hold_slack_ns=0.001258 exceptions=26
+   SIGNOFF PARTIAL string_match_unit (not signed off): 14 passed
+
+The table below gives the main figures of the first and the last run.
+
+=========================  ===============  ===============
+Figure                     Run T1           Run T13
+=========================  ===============  ===============
+Setup WNS (ps)             -60.6 (CTS)      +18.9 sign-off
+Hold WNS (ps)              -65.9            +1.3 sign-off
+Standard cells, no taps    -                46,291
+Hold cells                 7,646 (capped)   15,326
+Router violations          -                0
+IR drop                    -                0.34%
+=========================  ===============  ===============
+
+4 Open
+======
+
+The plan asks for a lane's boundary registers and the top registers facing
+them to be clocked within 10 ps. The mean offset is up to 14.4 ps at the
+slow corner and 21.3 ps at the fast one, and the worst single register
+24 to 27 ps. Each lane's own boundary registers spread over about 30 ps,
+and one delay cell on a lane clock moves it by about 28 ps, so balancing at
+the top alone cannot meet 10 ps. Flat timing across the hierarchy meets
+hold at every boundary (worst +0.7 ps, ``result`` of lane 7 at the fast
+corner), so the cost is hold cells, not a failure.
