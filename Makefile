@@ -265,7 +265,7 @@ ci:
 ci-bench: ci-bench-top ci-bench-lane
 
 ci-bench-top:
-	signoff run signoff/string_match_unit.toml --only lock,design,bench,mutants \
+	signoff run signoff/string_match_unit.toml --only lock,design,bench,coverage,mutants \
 	  -j $(THREADS) --out $(CI_DIR)/signoff/string_match_unit
 
 ci-bench-lane:
