@@ -7,7 +7,6 @@ module load_register
 (
   input  logic                 clk,
   input  logic                 rst,
-  input  logic                 scan_en,
   input  logic                 load_valid,
   input  logic [4:0]           load_reg,
   input  logic [2:0]           load_beat,
@@ -32,23 +31,12 @@ module load_register
     tag_beat <= load_beat;
   end
 
-  // Data, one gated slice above each lane
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_slice
-    logic                 slice_clk;
-    logic [LANE_BITS-1:0] slice_q;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load_valid),
-      .test_enable (scan_en),
-      .gated_clk   (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
-      slice_q <= load_data[lane*LANE_BITS +: LANE_BITS];
-    end
-
-    assign data[lane*LANE_BITS +: LANE_BITS] = slice_q;
+  // Data
+  // The register takes load_data at every edge, with no clock gate: an
+  // enable from load_valid had to reach eight slices across the die within
+  // the load budget, and the lanes' write registers take every edge anyway.
+  always_ff @(posedge clk) begin
+    data <= load_data;
   end
 
 endmodule

@@ -124,7 +124,6 @@ module string_match_unit
   load_register u_load (
     .clk        (core_clk),
     .rst        (core_rst),
-    .scan_en    (scan_en),
     .load_valid (load_valid),
     .load_reg   (load_reg),
     .load_beat  (load_beat),
