@@ -340,17 +340,29 @@ module beat_sequencer
     end
   end
 
+  // Assertion enable
+  // The checks start once a reset has acted: the power-up state is arbitrary,
+  // and the reset synchronizer needs two edges to flush it. Synthesis drops
+  // this register, since only the assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_en && ld_en |-> rd_bank != ld_bank);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_en && drain_en |-> rd_bank != drain_bank);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ld_en && drain_en |-> ld_bank != drain_bank);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> !slot_valid_q[push_to]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) drain |-> slot_valid_q[drain_from]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) issue |-> !load_hit && slot_hit == '0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_issue |-> !issue);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_issue && !hold_pipe |=> hold_issue);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) rd_en && ld_en |-> rd_bank != ld_bank);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) rd_en && drain_en |-> rd_bank != drain_bank);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) ld_en && drain_en |-> ld_bank != drain_bank);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) push |-> !slot_valid_q[push_to]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) drain |-> slot_valid_q[drain_from]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) issue |-> !load_hit && slot_hit == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) hold_issue |-> !issue);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) hold_issue && !hold_pipe |=> hold_issue);
 
 endmodule

@@ -68,12 +68,24 @@ module lane_banks
     );
 
     // One access per bank and edge
+  // Assertion enable
+  // The checks start once a reset has acted: the power-up state is arbitrary,
+  // and the reset synchronizer needs two edges to flush it. Synthesis drops
+  // this register, since only the assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
     read_alone_check : assert property (
-      @(posedge clk) disable iff (rst !== 1'b0) !(bank_read && (bank_load || bank_drain))
+      @(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(bank_read && (bank_load || bank_drain))
     );
 
     write_alone_check : assert property (
-      @(posedge clk) disable iff (rst !== 1'b0) !(bank_load && bank_drain)
+      @(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(bank_load && bank_drain)
     );
   end
 

@@ -80,8 +80,20 @@ module match_tracker
 
   assign match_index = none_q ? 16'hFFFF : {5'd0, index_q};
 
+  // Assertion enable
+  // The checks start once a reset has acted: the power-up state is arbitrary,
+  // and the reset synchronizer needs two edges to flush it. Synthesis drops
+  // this register, since only the assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Assertions
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) hold |=> !match_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) tag9_valid && !scan_beat |-> first_found == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) hold |=> !match_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) tag9_valid && !scan_beat |-> first_found == '0);
 
 endmodule

@@ -68,10 +68,22 @@ module op_queue
   assign read_valid = valid_q[read_slot];
   assign read_op    = entry_q[read_slot];
 
+  // Assertion enable
+  // The checks start once a reset has acted: the power-up state is arbitrary,
+  // and the reset synchronizer needs two edges to flush it. Synthesis drops
+  // this register, since only the assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Assertions
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> !valid_q[tail_q]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) release_en |-> valid_q[release_slot]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) accept |-> !valid_q[tail_q]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) release_en |-> valid_q[release_slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     release_en |-> (&valid_q ? release_slot == tail_q : !valid_q[release_slot - 2'd1]));
 
 endmodule

@@ -125,13 +125,25 @@ module result_queue
     end
   end
 
+  // Assertion enable
+  // The checks start once a reset has acted: the power-up state is arbitrary,
+  // and the reset synchronizer needs two edges to flush it. Synthesis drops
+  // this register, since only the assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) write |-> fill_q < 3'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> fill_q != 3'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) write |-> fill_q < 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) take |-> fill_q != 3'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     result_valid && !result_ready |=> rst || (result_valid && $stable(result_data)));
 
 endmodule

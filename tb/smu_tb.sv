@@ -1052,18 +1052,20 @@ module smu_tb;
     end
 
     // Handshakes at the coming edge
-    if (issue_valid && issue_ready) begin
+    // None is judged before the first reset has acted, since the unit's
+    // power-up state is arbitrary until then.
+    if (core_checking && issue_valid && issue_ready) begin
       issue_taken = 1'b1;
       if (!reset_acts) begin
         accept_op(issue_op, issue_tag, edge_number, edge_time);
       end
     end
 
-    if (load_valid && !reset_acts) begin
+    if (core_checking && load_valid && !reset_acts) begin
       accept_load(load_reg, load_beat, load_data, edge_number);
     end
 
-    if (result_valid) begin
+    if (core_checking && result_valid) begin
       slot = result_slot();
       if (slot >= 0 && slot_result_count[slot] == 0 && slot_first_valid[slot] < 0) begin
         slot_first_valid[slot] = edge_number - 1;
@@ -1080,11 +1082,11 @@ module smu_tb;
       end
     end
 
-    if (result_valid && result_ready) begin
+    if (core_checking && result_valid && result_ready) begin
       accept_result(result_data, edge_number);
     end
 
-    if (match_valid && !core_reset_acted) begin
+    if (core_checking && match_valid && !core_reset_acted) begin
       accept_match(match_index);
     end
 
@@ -1888,33 +1890,201 @@ module smu_tb;
   // Test: one-beat records
   // ==========================================================================
 
+  localparam logic [7:0]  TERN_STEPS    = 8'b11_10_01_00;
+  localparam logic [31:0] TERN_WORD     = "TERN";
+  localparam int          RECORDS_AHEAD = 8;
+  localparam int          STRADDLES     = 6;
+  localparam int          NEAR_MISSES   = 4;
+
+  int          records_loaded;
+  int unsigned records_accepted_base;
+
+  task automatic start_records();
+    records_loaded        = 0;
+    records_accepted_base = accept_edge_of.num();
+  endtask
+
+  // Load, then a one-beat operation on it
+  // A beat is loaded again only 256 records later, so no load meets a read.
+  task automatic push_record(beat_t data, logic [1:0] kind, logic continue_scan,
+                             logic delimit);
+    int target;
+    int beat;
+    do begin
+      @(negedge core_clk);
+    end while (records_loaded - int'(accept_edge_of.num() - records_accepted_base) >=
+               RECORDS_AHEAD);
+    target = records_loaded % REGISTERS;
+    beat   = (records_loaded / REGISTERS) % BEATS;
+    push_load(target, beat, data, next_edge());
+    push_op(make_op(kind, target, beat, 1, continue_scan, TERN_STEPS, delimit),
+            next_edge() + 1);
+    records_loaded++;
+  endtask
+
+  // Filler without class 3 bytes
+  function automatic beat_t sweep_filler();
+    beat_t data;
+    data = random_beat(1);
+    for (int j = 0; j < BEAT_BYTES; j++) begin
+      if (data[8*j +: 8] inside {"N", "n"}) begin
+        data[8*j +: 8] = ".";
+      end
+    end
+    return data;
+  endfunction
+
+  // Pattern ending at byte last, clipped to the beat
+  function automatic beat_t place_tern(beat_t data, int last, int broken,
+                                       logic [3:0] letter_case);
+    beat_t      result;
+    logic [7:0] letter;
+    int         position;
+    result = data;
+    for (int t = 0; t < 4; t++) begin
+      position = last - 3 + t;
+      letter   = TERN_WORD[8*(3-t) +: 8] | {2'b00, letter_case[t], 5'b00000};
+      if (t == broken) begin
+        letter = 8'h0A;
+      end
+      if (position >= 0 && position < BEAT_BYTES) begin
+        result[8*position +: 8] = letter;
+      end
+    end
+    return result;
+  endfunction
+
+  // Stimulus guard
+  task automatic expect_first_match(beat_t data, logic [3:0] start, int position);
+    logic [3:0] state;
+    logic       found;
+    logic [7:0] first_byte;
+    state = start;
+    void'(scan_beat(data, tern_table(), TERN_STEPS, 1'b1, state, found,
+                    first_byte));
+    if (!found || int'(first_byte) != position) begin
+      fail($sformatf("bench: sweep beat has no first full match at byte %0d",
+                     position));
+    end
+  endtask
+
+  // Full match at every byte of a beat
+  task automatic sweep_positions(logic [1:0] kind);
+    beat_t      lead_in;
+    beat_t      data;
+    logic [3:0] lead_case;
+    logic [3:0] letter_case;
+    logic [3:0] later_case;
+    logic [3:0] state;
+    logic       found;
+    logic [7:0] first_byte;
+    int         later;
+    logic       continue_scan;
+    logic       delimit;
+
+    for (int i = 0; i < BEAT_BYTES; i++) begin
+      lead_in       = sweep_filler();
+      data          = sweep_filler();
+      lead_case     = 4'(random32());
+      letter_case   = 4'(random32());
+      later_case    = 4'(random32());
+      later         = random_below(BEAT_BYTES);
+      continue_scan = chance(50);
+      delimit       = chance(50);
+
+      // A match ending at byte 0 to 2 starts in the tail of a lead-in FIND and
+      // reaches the beat through the running state.
+      state = STATE_Q0;
+      if (i < 3) begin
+        lead_in = place_tern(lead_in, BEAT_BYTES + i, -1, lead_case);
+        void'(scan_beat(lead_in, tern_table(), TERN_STEPS, 1'b1, state, found,
+                        first_byte));
+        push_record(lead_in, FIND, continue_scan, delimit);
+        continue_scan = 1'b1;
+      end
+
+      data = place_tern(data, i, -1, letter_case);
+
+      // Later match for FIND
+      if (kind == FIND && i + 4 < BEAT_BYTES) begin
+        data = place_tern(data, i + 4 + later % (BEAT_BYTES - i - 4), -1,
+                          later_case);
+      end
+      expect_first_match(data, state, i);
+      push_record(data, kind, continue_scan, delimit);
+    end
+  endtask
+
+  // Pattern bytes before boundary b of beat m
+  function automatic int straddle_split(int m, int b);
+    return 1 + (m + b) % 3;
+  endfunction
+
+  // Broken pattern letter, or -1
+  function automatic int straddle_broken(int m, int b);
+    if (m < STRADDLES) begin
+      return -1;
+    end
+    return (m + b) % 4;
+  endfunction
+
+  // Matches across every lane boundary, then near misses
+  task automatic sweep_straddles();
+    beat_t      data;
+    logic [3:0] letter_case;
+    logic       delimit;
+    int         owner;
+    int         b;
+    logic [1:0] kind;
+    logic       continue_scan;
+
+    for (int m = -1; m < STRADDLES + NEAR_MISSES; m++) begin
+      data        = sweep_filler();
+      letter_case = 4'(random32());
+      delimit     = chance(50);
+
+      // Boundary 8 is boundary 0 of the next beat, whose pattern starts here
+      for (int boundary = 0; boundary <= 8; boundary++) begin
+        owner = m + boundary / 8;
+        b     = boundary % 8;
+        if (owner >= 0) begin
+          data = place_tern(data, 32 * boundary + 3 - straddle_split(owner, b),
+                            straddle_broken(owner, b), letter_case);
+        end
+      end
+
+      kind          = MATCH;
+      continue_scan = 1'b1;
+      if (m < 0 || (m < STRADDLES && m % 2 == 1)) begin
+        kind          = FIND;
+        continue_scan = 1'b0;
+      end
+      push_record(data, kind, continue_scan, delimit);
+    end
+  endtask
+
   task automatic test_records();
     localparam int RECORDS = 128;
-    int unsigned accepted_before;
-    int          loaded;
-    int          beats;
-    logic [1:0]  kind;
+    beat_t      data;
+    logic [1:0] kind;
 
     initialize(tern_table());
     start_measure();
-    loaded = 0;
-    beats  = 0;
-    accepted_before = accept_edge_of.num();
-    while (loaded < RECORDS) begin
-      @(negedge core_clk);
-      if (loaded - (accept_edge_of.num() - accepted_before) < 8) begin
-        push_load(loaded % REGISTERS, (loaded / REGISTERS) % BEATS, random_beat(1),
-                  next_edge());
-        kind = (loaded % 3 == 0) ? MATCH : (loaded % 3 == 1) ? CLASSIFY : STORE;
-        push_op(make_op(kind, loaded % REGISTERS, (loaded / REGISTERS) % BEATS, 1,
-                        loaded % 6 == 0, 8'b11_10_01_00, 1'b1),
-                next_edge() + 1);
-        beats++;
-        loaded++;
-      end
+    start_records();
+    for (int n = 0; n < RECORDS; n++) begin
+      data = random_beat(1);
+      kind = (n % 3 == 0) ? MATCH : (n % 3 == 1) ? CLASSIFY : STORE;
+      push_record(data, kind, n % 6 == 0, 1'b1);
     end
     wait_drained();
-    $display("FIGURE records_beats_per_cycle %0.3f", measured_rate(beats));
+    $display("FIGURE records_beats_per_cycle %0.3f", measured_rate(RECORDS));
+    measuring = 1'b0;
+
+    // Position and straddle sweeps
+    sweep_positions(MATCH);
+    sweep_positions(FIND);
+    sweep_straddles();
+    wait_drained();
   endtask
 
   // ==========================================================================
