@@ -54,7 +54,9 @@ Port                       Dir    Width  Clock       Function
 =========================  =====  =====  ==========  =================================
 
 ``scan_en`` must be low in functional operation. Scan ports are described in
-the plan and carry no function.
+the plan and carry no function. While ``scan_en`` is low, each ``scan_out``
+bit shows the last register of its chain, which may be a data register
+without reset, so its value is undefined after a reset.
 
 3 Links
 =======

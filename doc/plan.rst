@@ -332,3 +332,15 @@ The top's own registers form chains on ports 48 to 71, with the ring-domain
 registers on a chain of their own. No chain holds more than 600 flops, and
 none ends on the first stage of a synchronizer. The clock gates take
 ``scan_en`` on their test pin.
+
+12 RTL freeze
+=============
+
+The RTL is frozen from commit 9c7509e on. A later change to rtl/ needs a
+reason from a timing or sign-off report, a review finding or a failing
+test, and the run record or review entry that gives it. The two changes
+made after the first full pass and before the freeze had such reasons: the
+load register lost its clock gate because ``load_valid`` missed its budget
+at the slow corner (run T14), and the assertions wait for the first reset
+because gate simulation from an all-ones start fired them before the reset
+synchronizer had flushed the power-up state.
