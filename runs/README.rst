@@ -35,6 +35,9 @@ T6     top        extraction-rule estimates         GDS        -46.7            
 T7     top        SDC re-read at GRT                GDS        -20.4            -305         +5.8    3      0    8,221    top_closure
 T8     top        hold pads only on missed ends     GDS        -6.3 sign-off    -            +0.5    1      0    7,497    top_closure
 T13    top        load_valid on M6 and M7           GDS        +18.9 sign-off   0            +1.3    3      0    7,472    top_closure
+T14    top        lane of run L7 (147 um core)      GDS        -27.7            -54.0        -1.0    -      0    -        top_relaunch
+T15    top        load register without gate        GDS        +14.3            0            -0.4    -      0    -        top_relaunch
+T16    top        routed hold margin 5 ps           GDS        +15.7            0            -0.6    -      0    -        top_relaunch
 =====  =========  ================================  =========  ===============  ===========  ======  =====  ===  =======  ===================
 
 Runs T9 to T12 repaired the routed database and buffered ports that the

@@ -133,7 +133,9 @@ export POST_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/post_grt.tcl
 export LANE_CLOCK_DELAY_CELL     = BUFx4_ASAP7_75t_L
 export POST_DETAIL_ROUTE_TCL     = $(TOP_FLOW_DIR)/post_route.tcl
 export ROUTED_SETUP_MARGIN       = 5
-export ROUTED_HOLD_MARGIN        = 2
+# The final extraction read scan_out[10] 2.4 ps shorter than the routed
+# repair's own, which left -0.4 ps of hold at the fast corner (run T15).
+export ROUTED_HOLD_MARGIN        = 5
 
 export MIN_ROUTING_LAYER         = M2
 export MIN_CLK_ROUTING_LAYER     = M4
