@@ -307,9 +307,11 @@ slices copied so that each slice enables its own gate. Its insertion is
 about 590 ps at the slow corner. Port registers stand within 14.1 ps of the
 mean arrival at every corner, against the limit of 30 ps. The plan asks for
 a lane's boundary registers and the top registers that face them to be
-within 10 ps. The mean offset is up to 14.4 ps at the slow corner and
-21.3 ps at the fast one, so this stays open (runs/top_closure.rst), and
-flat timing across the hierarchy meets hold at every boundary.
+within 10 ps. On run T13 the mean offset of a lane's facing registers was
+up to 14.4 ps at the slow corner and 21.3 ps at the fast one, and on run
+T16 the worst single pair is 45.0 ps at the slow corner and 26.3 ps at the
+fast one, so this stays open (runs/top_closure.rst). Flat timing across
+the hierarchy meets hold at every boundary in both modes.
 
 10 Power
 ========
