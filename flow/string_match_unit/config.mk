@@ -132,10 +132,11 @@ export PRE_GLOBAL_ROUTE_TCL      = $(TOP_FLOW_DIR)/estimates.tcl
 export POST_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/post_grt.tcl
 export LANE_CLOCK_DELAY_CELL     = BUFx4_ASAP7_75t_L
 export POST_DETAIL_ROUTE_TCL     = $(TOP_FLOW_DIR)/post_route.tcl
-export ROUTED_SETUP_MARGIN       = 5
-# The final extraction read scan_out[10] 2.4 ps shorter than the routed
-# repair's own, which left -0.4 ps of hold at the fast corner (run T15).
-export ROUTED_HOLD_MARGIN        = 5
+# Sign-off of run T16 read the class table path to lane 0 19 ps slower and
+# lane 6's result into the strip 2 ps shorter than the routed repair did
+# (setup -3.7 ps, hold -1.2 ps), so the repair aims 25 ps and 8 ps clear.
+export ROUTED_SETUP_MARGIN       = 25
+export ROUTED_HOLD_MARGIN        = 8
 
 export MIN_ROUTING_LAYER         = M2
 export MIN_CLK_ROUTING_LAYER     = M4
