@@ -38,6 +38,7 @@ T13    top        load_valid on M6 and M7           GDS        +18.9 sign-off   
 T14    top        lane of run L7 (147 um core)      GDS        -27.7            -54.0        -1.0    -      0    -        top_relaunch
 T15    top        load register without gate        GDS        +14.3            0            -0.4    -      0    -        top_relaunch
 T16    top        routed hold margin 5 ps           GDS        +15.7            0            -0.6    -      0    -        top_relaunch
+T17    top        routed margins 25 ps and 8 ps     GDS        +11.6 sign-off   0            +1.0    -      0    -        signoff_top
 =====  =========  ================================  =========  ===============  ===========  ======  =====  ===  =======  ===================
 
 Runs T9 to T12 repaired the routed database and buffered ports that the

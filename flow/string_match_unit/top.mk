@@ -28,8 +28,13 @@ TOP_CTS_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/post_cts.tcl
 TOP_GRT_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/post_grt.tcl flow/$(TOP)/lane_clocks.tcl
 TOP_ROUTE_HOOKS     := flow/$(TOP)/post_route.tcl
 
+# The top's layout runs are pinned to six threads, so that a run repeats
+# exactly; run T17 was made so.
+TOP_THREADS      := 6
+
 top_flow          = $(call pnr_flow,$(TOP_CONFIG),$(TOP_DIR),SDC_FILE=$(abspath $(TOP_SDC)) \
-                      TOP_BUILD_DIR=$(abspath $(TOP_DIR)) LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) $(1))
+                      TOP_BUILD_DIR=$(abspath $(TOP_DIR)) LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) \
+                      NUM_CORES=$(TOP_THREADS) $(1))
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-pin-order \
         top-power-sources top-timing top-timing-cts top-timing-grt top-timing-final top-image \
