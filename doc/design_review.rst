@@ -192,3 +192,53 @@ before the RTL.
        handshake, not the shadow. One ring load is required after
        power-up.
      - ``+test=resets`` (ring reset, then core reset, table kept)
+
+3 Later findings
+================
+
+The RTL and layout work gave the findings in the table below, each with a
+failing case from a bench run or a timing report. Each changed the plan or
+the RTL as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The class table drove each lane's 512 range compares straight from
+       the top, 450 um away: the lane's synthesis estimate met by a few ps
+       and its pessimistic report missed by about 200 ps.
+     - moderate
+     - Each lane registers the table at its pins. The table changes only
+       with no beat in flight, so the register adds no latency.
+     - lane sign-off slack; class_table budget of 570 ps in the budget
+       sheet
+   * - L2
+     - A ring update made during a core reset was sent after the old
+       shadow that the core's copy request had already fetched, so the
+       first operations after the reset used a stale table.
+     - serious
+     - The copy request rises only once the core is out of reset, so a
+       pending update goes first.
+     - ``+test=resets`` (ring update during the core reset)
+   * - L3
+     - Clearing the core's acknowledge in a core reset let a second capture
+       of one request acknowledge the ring side's next request, and that
+       table was lost (11 of 12 seeds of the crossing bench).
+     - serious
+     - The acknowledge has no reset and falls only when the request is
+       seen low.
+     - the crossing bench, ``+test=resets``, ``+test=ring``
+   * - L4
+     - ``load_valid`` enabling the load register's eight slice clock gates
+       across 900 um missed its 470 ps budget by 27.7 ps at the slow corner
+       on the resized lane.
+     - moderate
+     - The load register takes every edge, with no clock gate, as the
+       lanes' write registers already do.
+     - top sign-off slack, run T17

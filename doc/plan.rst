@@ -222,17 +222,18 @@ counts (standard cells, without taps, fill and decap).
 Level                  Estimate    Synthesized   Routed
 =====================  ==========  ============  ==============
 ``match_lane``         24,000      12,291        16,652
-``string_match_unit``  18,000      21,714        46,291
-Unit, all levels       210,000     120,042       179,507
+``string_match_unit``  18,000      21,714        56,706
+Unit, all levels       210,000     120,042       189,922
 =====================  ==========  ============  ==============
 
 A lane holds 2,792 registers, of which 2,560 sit in ten 256-bit stages
 (two write registers, two buffer slots and the edge-4 to edge-9 payloads)
 and 136 in the class table copy. The top holds 11,128 registers, of which
 8,192 are the result queue and 2,048 the load register. With taps, the unit
-places 205,580 standard-cell instances and 32 SRAMs. Of the top's routed
-cells, 15,326 are hold cells on the bus bits and scan links, which the
-estimate of the requirements counted in the top.
+places 210,780 standard-cell instances and 32 SRAMs (lane run L7, top run
+T17). Most of the top's growth from synthesis to routing is hold cells on
+the bus bits and scan links (15,326 of them in run T13), which the
+requirements' estimate counted in the top.
 
 8 Floorplan
 ===========
