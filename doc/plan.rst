@@ -134,7 +134,8 @@ during a hold.
 ================
 
 The ports of ``match_lane`` are listed in the table below. The command
-inputs are registered in the lane at edge 2.
+inputs are registered in the lane at edge 2, and the class table at every
+edge, since it changes only while no beat is in flight.
 
 =======================  ===  =====  ============================================
 Port                     Dir  Width  Function
