@@ -48,12 +48,6 @@ modes  = ["func"]
 reason = "outside pins, each synchronized by two registers in its own domain and used as a synchronous reset"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "in scan shift the synchronizer stages take their scan inputs, so the reset pins reach no register"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.table_req"]
 to     = ["u_table.u_req_sync.stage1_q"]
