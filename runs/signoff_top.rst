@@ -14,20 +14,25 @@ longer than the layout runs allowed between changes. The table below lists
 each group, the layout it read and its verdict. The function group reads
 the RTL and bench only.
 
-=====================================================  ==========  =============================
+=====================================================  ==========  ==================================
 Checks                                                 Layout      Result
-=====================================================  ==========  =============================
+=====================================================  ==========  ==================================
 lock, design, bench, coverage, mutants                 (RTL)       all pass (CI, commit 13617bc)
 timing and layout                                      T13         14 pass, antenna N/A
 timing and layout                                      T16         slack fails, 10 others pass
 slack, electrical                                      T17         both pass
-timing and layout                                      T17         T17RESULT
-gatesim, size, equiv, rtl, structure, crossings,       -           not run at the top
-drc, lvs, levels, faults, record
-=====================================================  ==========  =============================
+timing and layout                                      T17         14 pass, antenna N/A
+size, structure, equiv, rtl                            T17         all pass
+crossings                                              T17         7 of 8: an unused reset entry
+crossings, after the fix                               T17         pass
+gatesim                                                T17         20 of 20 pass
+lvs, levels, faults, drc                               T17         started, not finished
+record                                                 -           not run at the top
+=====================================================  ==========  ==================================
 
-The top has therefore no whole sign-off report yet, and it is not signed
-off. The lane partition is (runs/signoff_lane.rst).
+The run of lvs, levels, faults and drc was started on run T17 and had not
+finished when this record was written, so those checks are not judged. The
+top has therefore no whole sign-off report yet, and it is not signed off. The lane partition is (runs/signoff_lane.rst).
 
 2 Run T16
 =========
@@ -58,4 +63,16 @@ repair now aims 25 ps clear on setup and 8 ps on hold after routing.
    setup_slack_func_SS_ns=0.011565  hold_slack_func_FF_ns=0.001044
    setup_slack_shift_SS_ns=0.717338 hold_slack_shift_FF_ns=0.001044
 
-T17DETAIL
+The timing and layout checks of run T17 then all passed:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed      (drop 0.39% VDD, 0.32% VSS)
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   figures: die_area_um2=2.1824e+05 cell_area_um2=7898.2 power_mw=15.034
+            setup_slack_ns=0.011565 hold_slack_ns=0.001044 exceptions=26
+   SIGNOFF PARTIAL string_match_unit (not signed off): 14 passed
