@@ -182,12 +182,26 @@ $(LANE_VIEWS)/$(LANE)_%.lib: $(LANE_FINAL).gds $(LANE_VIEW_SDC) flow/common/writ
 	LIB_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) REPORT_CORNER=$* \
 	  $(call pnr_script,flow/common/write_timing_view.tcl) > $(@:.lib=.log) 2>&1 \
 	  || (tail -20 $(@:.lib=.log); exit 1)
+	sed -i '1{/generated-by: /d}' $@
+
+# The views go without the tool's header line. The hand-off copies in
+# views/match_lane are these files, written by 'make lane-handoff'; the top's
+# sign-off compares them with a fresh build ([[rebuilt]] in
+# signoff/string_match_unit.toml).
+HANDOFF_VIEWS    := views/$(LANE)
+HANDOFF_FILES    := $(LANE).lef $(foreach corner,slow typical fast,$(LANE)_$(corner).lib)
+
+.PHONY: lane-handoff
+lane-handoff: lane-views
+	@mkdir -p $(HANDOFF_VIEWS)
+	cp $(addprefix $(LANE_VIEWS)/,$(HANDOFF_FILES)) $(HANDOFF_VIEWS)/
 
 $(LANE_VIEWS)/$(LANE).lef: $(LANE_FINAL).gds flow/common/write_abstract.tcl
 	@mkdir -p $(@D)
 	STAGE_ODB=$(abspath $(LANE_FINAL).odb) LEF_OUT=$(abspath $@) \
 	  $(call pnr_script,flow/common/write_abstract.tcl) > $(@:.lef=.log) 2>&1 \
 	  || (tail -20 $(@:.lef=.log); exit 1)
+	sed -i '1{/generated-by: /d}' $@
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed and the routed lane

@@ -38,6 +38,16 @@ slow    = "build/match_lane/views/match_lane_slow.lib"
 typical = "build/match_lane/views/match_lane_typical.lib"
 fast    = "build/match_lane/views/match_lane_fast.lib"
 
+# The lane's hand-off views, committed by 'make lane-handoff' without the
+# tool's header line, against the ones the flow writes from the routed lane.
+[[rebuilt]]
+committed = "views/match_lane/*.lef"
+built     = "build/match_lane/views/*.lef"
+
+[[rebuilt]]
+committed = "views/match_lane/*.lib"
+built     = "build/match_lane/views/*.lib"
+
 # ============================================================================
 # Clock domain crossings
 # ============================================================================
