@@ -184,17 +184,8 @@ $(LANE_VIEWS)/$(LANE)_%.lib: $(LANE_FINAL).gds $(LANE_VIEW_SDC) flow/common/writ
 	  || (tail -20 $(@:.lib=.log); exit 1)
 	sed -i '1{/generated-by: /d}' $@
 
-# The views go without the tool's header line. The hand-off copies in
-# views/match_lane are these files, written by 'make lane-handoff'; the top's
-# sign-off compares them with a fresh build ([[rebuilt]] in
-# signoff/string_match_unit.toml).
-HANDOFF_VIEWS    := views/$(LANE)
-HANDOFF_FILES    := $(LANE).lef $(foreach corner,slow typical fast,$(LANE)_$(corner).lib)
-
-.PHONY: lane-handoff
-lane-handoff: lane-views
-	@mkdir -p $(HANDOFF_VIEWS)
-	cp $(addprefix $(LANE_VIEWS)/,$(HANDOFF_FILES)) $(HANDOFF_VIEWS)/
+# The views go without the tool's header line. Copies are committed under
+# views/ by 'make views' (flow/string_match_unit/top.mk).
 
 $(LANE_VIEWS)/$(LANE).lef: $(LANE_FINAL).gds flow/common/write_abstract.tcl
 	@mkdir -p $(@D)

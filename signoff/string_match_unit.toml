@@ -38,8 +38,8 @@ slow    = "build/match_lane/views/match_lane_slow.lib"
 typical = "build/match_lane/views/match_lane_typical.lib"
 fast    = "build/match_lane/views/match_lane_fast.lib"
 
-# The lane's hand-off views, committed by 'make lane-handoff' without the
-# tool's header line, against the ones the flow writes from the routed lane.
+# The committed hand-off views ('make views'): the lane's abstract and
+# timing views, and the top's north pin order, against the ones just built.
 [[rebuilt]]
 committed = "views/match_lane/*.lef"
 built     = "build/match_lane/views/*.lef"
@@ -47,6 +47,10 @@ built     = "build/match_lane/views/*.lef"
 [[rebuilt]]
 committed = "views/match_lane/*.lib"
 built     = "build/match_lane/views/*.lib"
+
+[[rebuilt]]
+committed = "views/string_match_unit/north_pin_order.txt"
+built     = "build/string_match_unit/north_pin_order.txt"
 
 # ============================================================================
 # Clock domain crossings

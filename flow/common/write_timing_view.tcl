@@ -6,6 +6,13 @@
 # output, which hides hold misses at the top: one corner a session.
 source [file join [file dirname [info script]] read_corner.tcl]
 
+# A top's view reads its hardened blocks' views of the same corner
+if {[info exists ::env(VIEW_MACRO_LIBS)]} {
+  foreach lib $::env(VIEW_MACRO_LIBS) {
+    read_liberty $lib
+  }
+}
+
 read_db $::env(STAGE_ODB)
 read_spef $::env(STAGE_SPEF)
 

@@ -212,3 +212,65 @@ $(TOP_REPORTS)/paths_%_slow.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/6_fin
 	STAGE_WIRES=$(TOP_WIRES_$*) STAGE_TREE=$(or $(TOP_TREE_$*),1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
 	REPORT_CORNER=slow LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) \
 	  $(call pnr_script,scripts/report_paths.tcl) > $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# build/handoff: the top's GDS with the lanes merged, its abstract, one
+# Liberty view a corner (each from a session of its own, with the lanes'
+# view of that corner), its netlist, parasitics, constraints of both modes
+# and the north pin order; the lane's own set in build/handoff/match_lane.
+HANDOFF_DIR      := build/handoff
+TOP_VIEW_SDC     := $(TOP_DIR)/$(TOP)_views.sdc
+TOP_FINAL        := $(TOP_RESULTS)/6_final
+LANE_FINAL_BASE  := build/match_lane/results/asap7/match_lane/base/6_final
+HANDOFF_LANE     := $(HANDOFF_DIR)/match_lane
+
+# The committed part of the hand-off: the lane's abstract and timing views
+# and the north pin order. The top's sign-off compares these copies with
+# the files just built ([[rebuilt]] in signoff/string_match_unit.toml).
+COMMITTED_LANE   := views/match_lane
+COMMITTED_TOP    := views/$(TOP)
+
+.PHONY: handoff views
+views: lane-views $(TOP_DIR)/north_pin_order.txt
+	@mkdir -p $(COMMITTED_LANE) $(COMMITTED_TOP)
+	cp $(LANE_VIEWS)/match_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/match_lane_$(corner).lib) \
+	  $(COMMITTED_LANE)/
+	cp $(TOP_DIR)/north_pin_order.txt $(COMMITTED_TOP)/
+
+handoff: $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,slow typical fast,$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+         $(TOP_DIR)/north_pin_order.txt lane-views
+	@mkdir -p $(HANDOFF_LANE)
+	cp $(TOP_FINAL).gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(TOP_FINAL).v $(HANDOFF_DIR)/$(TOP).v
+	cp $(TOP_FINAL).spef $(HANDOFF_DIR)/$(TOP).spef
+	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(TOP_DIR)/north_pin_order.txt $(HANDOFF_DIR)/
+	cp $(LANE_FINAL_BASE).gds $(HANDOFF_LANE)/match_lane.gds
+	cp $(LANE_FINAL_BASE).v $(HANDOFF_LANE)/match_lane.v
+	cp $(LANE_FINAL_BASE).spef $(HANDOFF_LANE)/match_lane.spef
+	cp $(LANE_VIEWS)/match_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/match_lane_$(corner).lib) \
+	  constraints/match_lane.func.sdc constraints/match_lane.shift.sdc $(HANDOFF_LANE)/
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_LANE)
+
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(TOP_FINAL).gds flow/common/write_abstract.tcl
+	@mkdir -p $(@D)
+	STAGE_ODB=$(abspath $(TOP_FINAL).odb) LEF_OUT=$(abspath $@) \
+	  $(call pnr_script,flow/common/write_abstract.tcl) > $(@:.lef=.log) 2>&1 \
+	  || (tail -20 $(@:.lef=.log); exit 1)
+	sed -i '1{/generated-by: /d}' $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(TOP_FINAL).gds $(TOP_VIEW_SDC) $(LANE_VIEWS)/match_lane_%.lib \
+                             flow/common/write_timing_view.tcl flow/common/read_corner.tcl
+	@mkdir -p $(@D)
+	STAGE_ODB=$(abspath $(TOP_FINAL).odb) STAGE_SPEF=$(abspath $(TOP_FINAL).spef) \
+	VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) VIEW_LIBRARY=$(TOP)_$* VIEW_CELL=$(TOP) \
+	VIEW_MACRO_LIBS=$(abspath $(LANE_VIEWS)/match_lane_$*.lib) \
+	LIB_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) REPORT_CORNER=$* \
+	  $(call pnr_script,flow/common/write_timing_view.tcl) > $(@:.lib=.log) 2>&1 \
+	  || (tail -20 $(@:.lib=.log); exit 1)
+	sed -i '1{/generated-by: /d}' $@

@@ -1,0 +1,117 @@
+.. ===========================================================================
+.. integration.rst -- integration notes of the string-match unit
+.. ===========================================================================
+
+=================================
+String-Match Unit Integration
+=================================
+
+1 Scope
+=======
+
+These notes list what the unit hands to chip integration and what the
+integrator must provide around it. The ports and their behaviour are in the
+String-Match Unit Interface (doc/interface.rst); the floorplan, clocks,
+power and test are in the String-Match Unit Design Plan (doc/plan.rst).
+The figures below come from lane run L7 and top run T17 (runs/README.rst)
+unless a row names another run.
+
+2 Hand-off set
+==============
+
+``make handoff`` builds the set below into ``build/handoff`` from a clean
+checkout; the lane's abstract and timing views and the north pin order are
+also committed under ``views/``, and the top's sign-off compares them with
+the files just built.
+
+==================================  ====================================================
+File                                Content
+==================================  ====================================================
+``string_match_unit.gds``           routed top with the eight lanes' GDS merged
+``string_match_unit.lef``           abstract of the top: outline, pins, obstructions
+``string_match_unit_CORNER.lib``    timing view at slow, typical and fast, one session a
+                                    corner, the lanes read from their view of that corner
+``string_match_unit.v``             routed netlist of the top, lanes as instances
+``string_match_unit.spef``          parasitics of the top's own nets
+``string_match_unit.func.sdc``      functional-mode constraints
+``string_match_unit.shift.sdc``     scan-shift constraints
+``north_pin_order.txt``             position, port, layer and x of the 4,205 north pins
+``match_lane/``                     the lane's GDS, LEF, three Liberty views, netlist,
+                                    parasitics and both modes' constraints
+==================================  ====================================================
+
+The timing views are written without the constraints' driving cells, which a
+timing model would count into every arc. The timing model leaves out the
+exceptions that name ``-through`` or ``-to`` points. In the top's
+constraints those are the crossings into the synchronizers and the class
+table, which start and end inside the unit; the reset exceptions name only
+their ports and stay in the model. Figures that rest on the SRAMs'
+typical-only view with its 10% derate are estimates (doc/plan.rst,
+section 5).
+
+3 Outline and pins
+==================
+
+The die is 992 x 220 um, core inset 1.08 um, with routing on M1 to M7 and
+the supply mesh on M8 and M9. The 4,205 north pins (``load_*``,
+``result_*``, ``issue_*``) are on M5 and M7 in the load-store unit's byte
+order over each lane; ``ring_*`` enter the west edge and ``match_*`` leave
+the east edge on M4; the clocks, resets and scan pins are on the south
+edge. ``north_pin_order.txt`` gives every north pin's place.
+
+4 Clocks
+========
+
+``core_clk`` (0.937 ns) and ``ring_clk`` (10 ns) are asynchronous; the unit
+synchronizes everything that crosses between them (doc/crossings.rst).
+Each enters on the south edge through the unit's own tree. The insertion
+delay from the pin to the registers, from ``make clock-skew`` on run T17:
+
+==============  ============================  ==========  ==========  ==========
+Clock           Sinks                         Slow (ps)   Typ. (ps)   Fast (ps)
+==============  ============================  ==========  ==========  ==========
+``core_clk``    top registers, mean           837.3       628.2       507.5
+``core_clk``    lane registers, mean          831.5       623.6       504.2
+``ring_clk``    registers, mean               355.2       267.3       216.4
+==============  ============================  ==========  ==========  ==========
+
+The port budgets of the constraints count from the mean arrival at the
+unit's registers, so the core's registers that face the unit's ports
+should be clocked in line with that mean. The registers on port paths stand
+within 14.1 ps of it at every corner.
+
+5 Budgets at the ports
+======================
+
+Every ``core_clk`` port has a budget from the constraints: the issue link
+375 ps, the load and result links 470 ps, ``match_*`` 515 ps outside the
+unit, each with a minimum delay of 0. The ring ports have 4,000 ps. The
+inputs are timed from a ``BUFx2`` driver, the clocks from a ``BUFx4``, and
+each output into 5 fF.
+
+6 Power
+=======
+
+The supplies are ``VDD`` and ``VSS``. The top's M9 straps are meant for
+bumps on a 50 um grid for each rail, the VSS grid half a pitch off the VDD
+grid; the sign-off's static drop analysis feeds them so and reads 0.39% on
+VDD and 0.32% on VSS, within the 3% of the requirements (2.0% for the top).
+Other bump pitches need a new drop analysis.
+
+7 Resets and test
+=================
+
+``core_rst_n`` and ``ring_rst_n`` are each synchronized in their own domain;
+they may be asserted and released in any order. After power-up one ring
+load is required before the first CLASSIFY, MATCH or FIND
+(doc/interface.rst). In mode ``shift`` both clocks run at 10 ns with
+``scan_en`` at 1; the 72 chains of at most 466 flops run from
+``scan_in[N]`` to ``scan_out[N]`` and invert, since the scan flop has only
+an inverted output.
+
+8 Status
+========
+
+See the README for what is signed off and what is open. The lane partition
+has SIGNOFF PASS; the top's whole sign-off is recorded in
+runs/signoff_top.rst.
