@@ -87,7 +87,10 @@ Every ``core_clk`` port has a budget from the constraints: the issue link
 375 ps, the load and result links 470 ps, ``match_*`` 515 ps outside the
 unit, each with a minimum delay of 0. The ring ports have 4,000 ps. The
 inputs are timed from a ``BUFx2`` driver, the clocks from a ``BUFx4``, and
-each output into 5 fF.
+each output into 5 fF. The constraints name the reference register at the
+mean arrival through the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``, ``at_mean_arrival``); a flow without it must
+give each budget a ``-reference_pin`` of its own.
 
 6 Power
 =======

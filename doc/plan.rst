@@ -217,14 +217,15 @@ smaller than planned because its summary is the three-bit end state
 bits or byte states, whichever the beat's kind needs.
 
 The table below compares the estimate with the synthesized and routed
-counts (standard cells, without taps, fill and decap).
+counts (standard cells, without taps, fill and decap; synthesized counts
+as the sign-off command's size check reads them, run T17).
 
 =====================  ==========  ============  ==============
 Level                  Estimate    Synthesized   Routed
 =====================  ==========  ============  ==============
 ``match_lane``         24,000      12,291        16,652
-``string_match_unit``  18,000      21,714        56,706
-Unit, all levels       210,000     120,042       189,922
+``string_match_unit``  18,000      24,075        56,706
+Unit, all levels       210,000     122,403       189,922
 =====================  ==========  ============  ==============
 
 A lane holds 2,792 registers, of which 2,560 sit in ten 256-bit stages
@@ -305,15 +306,17 @@ tree's leaves, the macros took 2,864 hold buffers and still missed hold by
 
 The top's tree is built with a 10 ps skew bound from the lanes' clock-tree
 delay in their Liberty views, with the clock gates of the load and result
-slices copied so that each slice enables its own gate. Its insertion is
-about 590 ps at the slow corner. Port registers stand within 14.1 ps of the
+slices copied so that each slice enables its own gate. On run T17 its
+insertion to the top's registers is 837.3 ps at the slow corner and 507.5 ps
+at the fast one, on average (make clock-skew). Port registers stand within 14.1 ps of the
 mean arrival at every corner, against the limit of 30 ps. The plan asks for
 a lane's boundary registers and the top registers that face them to be
 within 10 ps. On run T13 the mean offset of a lane's facing registers was
 up to 14.4 ps at the slow corner and 21.3 ps at the fast one, and on run
-T16 the worst single pair is 45.0 ps at the slow corner and 26.3 ps at the
-fast one, so this stays open (runs/top_closure.rst). Flat timing across
-the hierarchy meets hold at every boundary in both modes.
+T16 and again on run T17 the worst single pair is 45.0 ps at the slow
+corner and 26.3 ps at the fast one, so this stays open
+(runs/top_closure.rst). Flat timing across the hierarchy meets hold at
+every boundary in both modes.
 
 10 Power
 ========

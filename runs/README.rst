@@ -44,3 +44,16 @@ T17    top        routed margins 25 ps and 8 ps     GDS        +11.6 sign-off   
 Runs T9 to T12 repaired the routed database and buffered ports that the
 flow had left bare; they ended near -2 ps and are described in the top's
 record.
+
+2 Sign-off runs
+===============
+
+=====  ===================================  ==========================================  ======================
+Level  Layout                               Result                                      Record
+=====  ===================================  ==========================================  ======================
+lane   L7                                   SIGNOFF PASS, 28 checks                     signoff_lane
+top    T17, lanes of L7                     SIGNOFF PASS, 31 checks                     signoff_top
+=====  ===================================  ==========================================  ======================
+
+The figures of both runs are in signoff.csv, which the record check of the
+next run compares with.

@@ -81,10 +81,27 @@ IR drop                    -                0.34%
 ======
 
 The plan asks for a lane's boundary registers and the top registers facing
-them to be clocked within 10 ps. The mean offset is up to 14.4 ps at the
-slow corner and 21.3 ps at the fast one, and the worst single register
-24 to 27 ps. Each lane's own boundary registers spread over about 30 ps,
-and one delay cell on a lane clock moves it by about 28 ps, so balancing at
-the top alone cannot meet 10 ps. Flat timing across the hierarchy meets
-hold at every boundary (worst +0.7 ps, ``result`` of lane 7 at the fast
-corner), so the cost is hold cells, not a failure.
+them to be clocked within 10 ps. Two approaches were run: a tree built with
+a 10 ps skew bound from the lanes' clock-tree delay in their views (from
+run T2 on), and delay cells ahead of a lane's clock pin at global routing while
+each brings its facing registers nearer (runs T16 and T17). On run T17
+``make clock-skew`` reads:
+
+==========  ===============  ==============================  =================
+Corner      Mean offset      Spread, lane / facing (ps)      Worst pair (ps)
+==========  ===============  ==============================  =================
+slow        -2.7 to +17.0    20.5 / 23.5 to 27.4             45.0 (lane 4)
+typical     -3.7 to +12.0    17.3 / 23.3 to 23.4             33.2 (lane 3)
+fast        -5.6 to +9.7     16.4 / 21.5                     26.3 (lane 3)
+==========  ===============  ==============================  =================
+
+A lane's 707 boundary registers spread over 20.5 ps by themselves at the
+slow corner, and the top registers that face it over 23.5 to 27.4 ps; with
+each lane's mean offset taken out, the two sets together still span 23.5
+to 31.8 ps. Balancing the lane clocks against the top moves only the mean,
+in steps of about 28 ps a delay cell, so it cannot meet 10 ps; that needs
+both trees within about 5 ps over these registers, which neither tree
+comes near (the lane's port registers alone spread over 20.5 ps). Flat
+timing across the hierarchy on run T17 meets hold at every boundary (worst
++2.2 ps at the fast corner, ``make flat-timing``), so the cost is hold
+cells, not a failure. The item stays in signoff/pending.
