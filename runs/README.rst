@@ -26,6 +26,7 @@ L4     lane       no setup check from scan_in       GRT        +16.1            
 L5     lane       SRAM clock 1 level below source   route      +30.2            0            +10.0   269    4    -        lane_sram_clock
 L6     lane       1.08 um gap between SRAMs         GDS        +53.8 sign-off   0            +7.7    256    0    2,497    lane_sram_clock
 L7     lane       core 147.42 um tall (54%)         GDS        +50.0 sign-off   0            +4.9    -      0    2,485    lane_utilization
+L8     lane       tree skew limit 8 ps, not kept    GDS        +25.7            0            +10.1   -      -    -        top_closure
 T1     top        real lane views, default tree     CTS        -60.6            -214         -65.9   -      -    -        top_closure
 T2     top        tree skew bound 10 ps             CTS        -60.4            -196         +9.8    -      -    7,886    top_closure
 T3     top        clock gate copies, hold margin 3  GRT        -21.1            -442         +3.1    10     -    8,455    top_closure

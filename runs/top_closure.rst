@@ -81,10 +81,11 @@ IR drop                    -                0.34%
 ======
 
 The plan asks for a lane's boundary registers and the top registers facing
-them to be clocked within 10 ps. Two approaches were run: a tree built with
-a 10 ps skew bound from the lanes' clock-tree delay in their views (from
-run T2 on), and delay cells ahead of a lane's clock pin at global routing while
-each brings its facing registers nearer (runs T16 and T17). On run T17
+them to be clocked within 10 ps. Three approaches were run: a top tree
+built with a 10 ps skew bound from the lanes' clock-tree delay in their
+views (from run T2 on); delay cells ahead of a lane's clock pin at global
+routing while each brings its facing registers nearer (runs T16 and T17);
+and a lane tree built with an 8 ps skew bound (run L8, below). On run T17
 ``make clock-skew`` reads:
 
 ==========  ===============  ==============================  =================
@@ -104,4 +105,24 @@ both trees within about 5 ps over these registers, which neither tree
 comes near (the lane's port registers alone spread over 20.5 ps). Flat
 timing across the hierarchy on run T17 meets hold at every boundary (worst
 +2.2 ps at the fast corner, ``make flat-timing``), so the cost is hold
-cells, not a failure. The item stays in signoff/pending.
+cells, not a failure.
+
+Run L8 rebuilt the lane in a folder of its own with the tree's skew bound
+at 8 ps (the lane's tree has none), to narrow the lane's own spread. The
+tree builder reported 6.2 ps of skew at the tree step (23.4 ps in run L7),
+but after routing and extraction ``make clock-skew`` read:
+
+=====================================  ================  ================
+Lane registers, slow corner            L7                L8
+=====================================  ================  ================
+all 2,792, min to max                  257.7 to 278.6    226.6 to 248.8
+707 on port paths, against the mean    -11.2 to +9.3     -10.0 to +6.4
+707 on port paths, fast corner         -6.2 to +10.2     -7.3 to +6.3
+=====================================  ================  ================
+
+The boundary registers narrowed by about 4 ps and the whole tree not at
+all: the spread comes back with legalizing and routing, which the bound at
+the tree step does not see. Worth about 4 ps of the 45 ps, it would have
+cost a new lane sign-off, new views and a new top, so run L8 was not kept.
+With three approaches well short of 10 ps, the item stays in
+signoff/pending with its best figure, 45.0 ps at the slow corner.

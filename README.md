@@ -50,8 +50,10 @@ full.
   registers facing them (design review R8). The worst pair is 45.0 ps
   slow, 33.2 ps typical, 26.3 ps fast on run T17; each set of registers
   spreads over 16 to 27 ps by itself, so balancing the lane clocks against
-  the top cannot reach 10 ps (`runs/top_closure.rst`, `signoff/pending`).
-  Flat hold meets at every boundary.
+  the top cannot reach 10 ps; three approaches, the last a skew bound on
+  the lane's own tree (run L8, not kept), left it open
+  (`runs/top_closure.rst`, `signoff/pending`). Flat hold meets at every
+  boundary.
 - Noticed and left alone: the locked limits plan 48,000 and 36,000 cells,
   twice the requirements' estimates (listed in `signoff/pending`); the lane
   summary reduces to a three-bit end state (`doc/design_review.rst`, R10),
