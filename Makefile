@@ -582,6 +582,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 signoff-lane:

@@ -105,7 +105,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make top-gds` | the routed top with the lane GDS merged |
 | `make flat-timing`, `make clock-skew` | flat timing across the hierarchy, clock skew and insertion |
 | `make xcheck`, `make scan-lane`, `make scan-top` | four-state reset check, scan shift through every chain |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the scripts above |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command, the scripts above and the hand-off set |
 
 `build/` holds every result and is never committed; each stage is redone
 when the content of its inputs changes.
