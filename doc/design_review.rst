@@ -101,7 +101,9 @@ or run that covers it. Bench runs are named by their plusargs.
      - A lane's boundary registers and the top registers facing them are
        clocked within 10 ps of each other. Hold buffers are counted in the
        top's estimate.
-     - flat timing across the hierarchy at the fast corner
+     - flat timing across the hierarchy at the fast corner (met);
+       ``make clock-skew`` (open: worst pair 45.0 ps on run T17, listed
+       in signoff/pending)
    * - R9
      - The carry budget left out lane-to-lane skew, clock OCV and scan-flop
        setup. The class operands ran 850 um from a table at the west end.
