@@ -234,7 +234,7 @@ PYTHON           ?= python3
 CI_DIR           := build/ci
 CI_THREADS       ?= 4
 CI_STEPS         := ci-lane-place ci-equiv ci-early-lane ci-early-top \
-                    ci-floorplan-lane ci-floorplan-top ci-bench-top ci-bench-lane
+                    ci-floorplan-lane ci-floorplan-top ci-bench-top ci-bench-lane ci-lane-unit
 
 LANE_PLACE_ODB   := $(LANE_RESULTS)/3_place.odb
 LANE_PLACE_DEF   := $(LANE_DIR)/$(LANE)_place.def
@@ -243,7 +243,7 @@ LANE_MACRO_LIBS   = $(foreach macro,$(LANE_MACROS),$(abspath $(PLATFORM_DIR))/li
 CI_LANE_VIEWS    := $(CI_DIR)/lane_views
 CI_TOP_DEF       := $(CI_DIR)/string_match_unit_place.def
 
-.PHONY: ci ci-bench ci-bench-top ci-bench-lane ci-lane-place ci-equiv ci-early ci-early-lane \
+.PHONY: ci ci-bench ci-bench-top ci-bench-lane ci-lane-unit ci-lane-place ci-equiv ci-early ci-early-lane \
         ci-early-top ci-floorplan ci-floorplan-lane ci-floorplan-top ci-top-synth ci-top-place \
         ci-top-flow lane-check-placement
 
@@ -276,6 +276,14 @@ ci-bench-top:
 ci-bench-lane:
 	signoff run signoff/match_lane.toml --only lock,design \
 	  -j $(THREADS) --out $(CI_DIR)/signoff/match_lane
+
+# The lane's own bench at its ports, on the clean RTL and on the mutants that
+# the top's bench cannot reach
+ci-lane-unit: lane-unit
+
+.PHONY: lane-unit
+lane-unit:
+	$(MAKE) -C tests/lane lint sim survivors BUILD=$(abspath $(CI_DIR))/lane_unit THREADS=$(THREADS)
 
 # ----------------------------------------------------------------------------
 # Lane through placement, held to its constraints, macros and supplies

@@ -170,7 +170,11 @@ Port                     Dir  Width  Function
 ``scan_out``             out  6      scan chain outputs
 =======================  ===  =====  ============================================
 
-``first_found`` is low for STORE and CLASSIFY beats. The carry-in is
+``first_found`` is low for STORE and CLASSIFY beats. ``end_state`` is zero
+and ``first_found`` low after any edge that registered no MATCH or FIND
+beat. A reset clears every beat in flight from its second edge on, also
+while ``hold`` is high; the top's reset synchronizer holds ``rst`` for two
+edges at least. The carry-in is
 registered at edge 8 from the end states registered at edge 7, so a beat's
 ``carry_in`` must be driven in the cycle after its ``end_state`` appears.
 The top formats nothing: the lane forms the result byte layouts of the

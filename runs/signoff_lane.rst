@@ -76,3 +76,48 @@ the reset synchronizer had flushed it. The assertions now wait for the
 first reset through a register that synthesis drops, and the bench judges
 no handshake before then. The record check failed because runs/signoff.csv
 did not exist yet; this run wrote it.
+
+2 Mutants that the unit's bench cannot reach
+============================================
+
+The sign-off mutant run drives lane 0 through the unit's bench and passes
+both bars (all 29 of 30 caught, control 16 of 20), but five mutants survive
+it, each invisible at the unit's ports, since the top reads a lane's outputs
+only for beats it has in flight and never holds a lane through a reset:
+
+.. code-block:: text
+
+   survivor 8 (all): rtl/match_lane.sv:79: u_banks.rst stuck at 0 in '~hold | rst'
+   survivor 93 (control): rtl/lane_banks.sv:105: u_banks.valid4_q stuck at 1
+   survivor 102 (control): rtl/lane_result.sv:32: reset value of valid8_q inverted
+   survivor 103 (control): rtl/lane_banks.sv:107: reset value of valid4_q inverted
+   survivor 104 (control): rtl/lane_write.sv:50: reset value of push_en2_q inverted
+
+The lane's contract (String-Match Unit Design Plan, section 4) now states
+what its ports show without a beat and across a reset under hold, and the
+lane's own bench (tests/lane, ``make lane-unit``, in CI) checks it: idle
+edges, bubbles that keep a MATCH command's inputs, and a reset of two and
+three cycles under hold. Each mutant is a patch in tests/lane/mutants,
+applied to a copy of the RTL by ``make -C tests/lane survivors``:
+
+.. code-block:: text
+
+   stage_enable_reset_dropped: killed, FAIL first_found after clock edge 3, no MATCH or FIND beat at edge 9: got 1 expected 0
+   valid4_stuck_high: killed, FAIL reset left an enable or valid bit set
+   valid8_reset_high: killed, FAIL first_found after clock edge 5, no MATCH or FIND beat at edge 9: got 1 expected 0
+   valid4_reset_high: killed, FAIL reset left an enable or valid bit set
+
+Mutant 104 stays a listed survivor. It rewrites the write-buffer slot that
+the last ``push_slot`` names at the first edge after a reset. The lane keeps
+no valid bit for its slots: the sequencer keeps them, clears them on the
+same reset, and drains only a slot pushed since, and the datasheet lets a
+load waiting in the buffer at a core reset be lost (String-Match Unit
+Interface Datasheet, section 8.1). No stimulus that the contract allows
+shows the rewritten slot; the patch stays in tests/lane/mutants outside the
+kill list.
+
+A one-cycle reset under hold leaves the beat of the reset edge on
+``end_state`` and ``first_found`` until hold falls (3 of 5 seeds of a
+trial bench). The top's reset synchronizer never gives the lane a reset
+shorter than two edges, and the contract says so; the lane bench checks
+resets of two and three cycles.

@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile -- lint and unit bench of the lane partition
+# Makefile -- lint, unit bench and mutant runs of the lane partition
 # ============================================================================
 
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -22,7 +22,18 @@ LANE_RTL := $(ROOT)/rtl/smu_pkg.sv       \
 MODELS   := $(ROOT)/sim/fakeram7_64x256.sv \
             $(ROOT)/sim/icg_cells.sv
 
-.PHONY: all lint sim
+BENCH     = verilator --binary --timing --assert -j $(THREADS) --timescale 1ns/1ps \
+              --x-assign unique --x-initial unique --top-module tb_match_lane
+RUN_FLAGS = +verilator+seed+$(SEED) +verilator+rand+reset+2
+
+# The push enable mutant is not listed: a reset empties the write buffer, so
+# every slot is pushed again before it is drained and no port can show it.
+MUTANTS  := stage_enable_reset_dropped \
+            valid4_stuck_high          \
+            valid8_reset_high          \
+            valid4_reset_high
+
+.PHONY: all lint sim survivors
 
 all: lint sim
 
@@ -34,8 +45,39 @@ lint:
 # Unit bench
 sim:
 	mkdir -p $(BUILD)
-	verilator --binary --timing --assert -j $(THREADS) --timescale 1ns/1ps \
-	  --x-assign unique --x-initial unique                                  \
-	  --top-module tb_match_lane -Mdir $(BUILD)/bench                       \
-	  $(LANE_RTL) $(MODELS) tb_match_lane.sv
-	$(BUILD)/bench/Vtb_match_lane +verilator+seed+$(SEED) +verilator+rand+reset+2
+	$(BENCH) -Mdir $(BUILD)/bench $(LANE_RTL) $(MODELS) tb_match_lane.sv
+	$(BUILD)/bench/Vtb_match_lane $(RUN_FLAGS)
+
+# Unit bench on each mutant
+# A mutant counts as killed only when the bench reports its own failure; a
+# patch that does not apply, a failed build, a crash or a time-out stops the
+# run instead.
+survivors:
+	@survived=0;                                                                      \
+	for name in $(MUTANTS); do                                                        \
+	  copy=$(BUILD)/mutants/$$name;                                                   \
+	  rm -rf $$copy;                                                                  \
+	  mkdir -p $$copy;                                                                \
+	  cp -R $(ROOT)/rtl $$copy/rtl;                                                   \
+	  if ! patch -p1 --batch --silent -d $$copy < mutants/$$name.patch; then          \
+	    echo "$$name: patch does not apply";                                          \
+	    exit 1;                                                                       \
+	  fi;                                                                             \
+	  if ! $(BENCH) -Mdir $$copy/bench $(patsubst $(ROOT)/rtl/%,$$copy/rtl/%,$(LANE_RTL)) \
+	       $(MODELS) tb_match_lane.sv > $$copy/build.log 2>&1; then                   \
+	    echo "$$name: build failed, see $$copy/build.log";                            \
+	    exit 1;                                                                       \
+	  fi;                                                                             \
+	  timeout 600 $$copy/bench/Vtb_match_lane $(RUN_FLAGS) > $$copy/sim.log 2>&1;     \
+	  status=$$?;                                                                     \
+	  if [ $$status -eq 0 ]; then                                                     \
+	    echo "$$name: SURVIVED";                                                      \
+	    survived=1;                                                                   \
+	  elif grep -q "lane bench failed" $$copy/sim.log; then                           \
+	    echo "$$name: killed, $$(grep -m 1 '^FAIL' $$copy/sim.log)";                  \
+	  else                                                                            \
+	    echo "$$name: bench did not finish (exit $$status), see $$copy/sim.log";      \
+	    exit 1;                                                                       \
+	  fi;                                                                             \
+	done;                                                                             \
+	exit $$survived

@@ -12,3 +12,7 @@ lint_off -rule DECLFILENAME -file "*sim/icg_cells.sv"
 
 // Scan chains are stitched after placement
 lint_off -rule UNUSEDSIGNAL -file "*rtl/match_lane.sv" -match "*scan_in*"
+
+// Assertion enable, set to 0 at power-up and to 1 by the first reset; only
+// the assertions read it
+lint_off -rule PROCASSINIT -file "*rtl/lane_banks.sv" -match "*checks_on*"

@@ -62,7 +62,13 @@ module tb_match_lane;
   logic [LANE_CHAINS-1:0] scan_in;
   logic [LANE_CHAINS-1:0] scan_out;
 
+  int clock_edges;
+
   always #0.5 clk = ~clk;
+
+  always @(posedge clk) begin
+    clock_edges <= clock_edges + 1;
+  end
 
   match_lane dut (.*);
 
@@ -171,6 +177,7 @@ module tb_match_lane;
   int    issued_last;
 
   int    stage [2:9];
+  int    reset_edges;
 
   int    checks;
   int    failures;
@@ -335,14 +342,22 @@ module tb_match_lane;
     end
   endtask
 
-  task automatic advance_stages(input int t);
-    if (!hold_plan[t]) begin
-      for (int e = 9; e >= 4; e--) begin
-        stage[e] = stage[e - 1];
+  task automatic advance_stages();
+    if (rst) begin
+      reset_edges++;
+      for (int e = 2; e <= 9; e++) begin
+        stage[e] = -1;
       end
+    end else begin
+      reset_edges = 0;
+      if (!hold) begin
+        for (int e = 9; e >= 4; e--) begin
+          stage[e] = stage[e - 1];
+        end
+      end
+      stage[3] = stage[2];
+      stage[2] = rd_en ? beats.size() - 1 : -1;
     end
-    stage[3] = stage[2];
-    stage[2] = rd_en ? beats.size() - 1 : -1;
   endtask
 
   // ==========================================================================
@@ -359,11 +374,29 @@ module tb_match_lane;
     end
   endtask
 
+  task automatic report_idle(input string what, input int pipeline_edge, input logic [2:0] got);
+    failures++;
+    if (failures <= REPORT_LIMIT) begin
+      $display("FAIL %s after clock edge %0d, no MATCH or FIND beat at edge %0d: got %h expected 0",
+               what, clock_edges, pipeline_edge, got);
+    end
+  endtask
+
+  function automatic bit scan_at(input int pipeline_edge);
+    return stage[pipeline_edge] >= 0 && beats[stage[pipeline_edge]].read.kind[1];
+  endfunction
+
   task automatic check_outputs();
     logic [LANE_BITS-1:0] expected_result;
     logic                 expected_found;
     int                   expected_first;
     logic [2:0]           expected_end;
+
+    // Skip the edge that first samples a reset: a reset defines the outputs
+    // from the edge after it on.
+    if (reset_edges == 1) begin
+      return;
+    end
 
     if (stage[9] >= 0) begin
       expect_beat(beats[stage[9]], expected_result, expected_found, expected_first, expected_end);
@@ -384,6 +417,20 @@ module tb_match_lane;
       checks++;
       if (end_state !== expected_end) begin
         report("end_state", stage[7], LANE_BITS'(end_state), LANE_BITS'(expected_end));
+      end
+    end
+
+    // Edges without a MATCH or FIND beat
+    if (!scan_at(7)) begin
+      checks++;
+      if (end_state !== 3'b000) begin
+        report_idle("end_state", 7, end_state);
+      end
+    end
+    if (!scan_at(9)) begin
+      checks++;
+      if (first_found !== 1'b0) begin
+        report_idle("first_found", 9, 3'(first_found));
       end
     end
   endtask
@@ -421,12 +468,112 @@ module tb_match_lane;
   endtask
 
   // ==========================================================================
+  // Directed stimulus
+  // ==========================================================================
+
+  function automatic read_t pick_read(input logic [1:0] kind, input logic [7:0] steps,
+                                      input logic delimit);
+    read_t read;
+    read.register_index = $urandom_range(REGS - 1);
+    read.beat_index     = $urandom_range(BEATS - 1);
+    read.kind           = kind;
+    read.steps          = steps;
+    read.delimit        = delimit;
+    return read;
+  endfunction
+
+  // One edge of directed stimulus
+  // Without a read, the command inputs keep the values of the last read.
+  task automatic directed_edge(input bit issue, input read_t read, input bit hold_value,
+                               input bit reset_value);
+    rst      = reset_value;
+    hold     = hold_value;
+    rd_en    = issue;
+    ld_en    = 1'b0;
+    push_en  = 1'b0;
+    drain_en = 1'b0;
+    wr_data  = random_data();
+    carry_in = stage[7] >= 0 ? beats[stage[7]].carry : 3'($urandom);
+    if (issue) begin
+      beat_t beat;
+      beat.read  = read;
+      beat.carry = 3'($urandom);
+      beat.data  = memory[read.register_index][read.beat_index];
+      beats.push_back(beat);
+      rd_bank    = 2'(bank_of(read.register_index, read.beat_index));
+      rd_word    = 6'(word_of(read.register_index, read.beat_index));
+      rd_kind    = read.kind;
+      rd_steps   = read.steps;
+      rd_delimit = read.delimit;
+    end
+    @(posedge clk);
+    advance_stages();
+    @(negedge clk);
+    check_outputs();
+  endtask
+
+  task automatic idle_edges(input int count);
+    read_t read;
+    for (int n = 0; n < count; n++) begin
+      directed_edge(1'b0, read, 1'b0, 1'b0);
+    end
+  endtask
+
+  // Bubbles with a stale MATCH command
+  // Step 0 takes class 0, which holds every byte, so a bubble taken for a
+  // beat would show a nonzero end state whatever data it carried.
+  task automatic stale_bubbles(input int count);
+    for (int n = 0; n < count; n++) begin
+      read_t read;
+      read = pick_read(KIND_MATCH, {6'($urandom), 2'b00}, 1'b0);
+      directed_edge(1'b1, read, 1'b0, 1'b0);
+      repeat ($urandom_range(3)) begin
+        directed_edge(1'b0, read, 1'b0, 1'b0);
+      end
+    end
+    idle_edges(12);
+  endtask
+
+  // Reset under hold
+  // Steps of class 0 give every beat in flight a full match and end state 7,
+  // so a beat that survived the reset would show on both outputs.
+  task automatic reset_under_hold(input int reset_cycles, input int hold_cycles);
+    read_t read;
+
+    // Beats at edges 2 to 9
+    for (int n = 0; n < 8; n++) begin
+      read = pick_read(n % 3 == 0 ? KIND_FIND : KIND_MATCH, 8'h00, 1'b0);
+      directed_edge(1'b1, read, 1'b0, 1'b0);
+    end
+
+    // Hold, then reset while the hold stays high
+    directed_edge(1'b0, read, 1'b1, 1'b0);
+    for (int n = 0; n < reset_cycles; n++) begin
+      directed_edge(1'b0, read, 1'b1, 1'b1);
+    end
+    check_reset_state();
+
+    // Reset released before the hold
+    for (int n = 0; n < hold_cycles; n++) begin
+      directed_edge(1'b0, read, 1'b1, 1'b0);
+    end
+
+    // Later beats of every kind
+    for (int n = 0; n < 24; n++) begin
+      read = pick_read(2'($urandom), 8'($urandom), 1'($urandom));
+      directed_edge($urandom_range(3) != 0, read, 1'b0, 1'b0);
+    end
+    idle_edges(12);
+  endtask
+
+  // ==========================================================================
   // Stimulus
   // ==========================================================================
 
   initial begin
-    int t;
-    int idle;
+    int    t;
+    int    idle;
+    read_t last_read;
 
     // Class table: letters, digits, an empty range, and a delimiter that is
     // also in classes 2 and 3 so that the delimit flag makes a difference
@@ -442,6 +589,7 @@ module tb_match_lane;
     for (int e = 2; e <= 9; e++) begin
       stage[e] = -1;
     end
+    reset_edges = 0;
     for (int n = 0; n < CYCLE_LIMIT + 2; n++) begin
       hold_plan[n] = 1'b0;
     end
@@ -465,20 +613,21 @@ module tb_match_lane;
 
     // Reset, part of it under hold
     rst = 1'b1;
+    @(negedge clk);
     for (int n = 0; n < 4; n++) begin
-      @(negedge clk);
       plan_edge(0);
       hold = n < 3;
       @(posedge clk);
+      advance_stages();
+      @(negedge clk);
+      check_outputs();
     end
-    @(negedge clk);
     check_reset_state();
     rst = 1'b0;
 
     // Preload every beat, all banks in turn
     for (int r = 0; r < REGS; r++) begin
       for (int b = 0; b < BEATS; b++) begin
-        @(negedge clk);
         load_now_valid = load_next_valid;
         load_now       = load_next;
         load_next_valid          = 1'b1;
@@ -499,6 +648,9 @@ module tb_match_lane;
           count_bank_loads[bank_of(load_now.register_index, load_now.beat_index)]++;
         end
         @(posedge clk);
+        advance_stages();
+        @(negedge clk);
+        check_outputs();
       end
     end
 
@@ -527,8 +679,6 @@ module tb_match_lane;
     t            = 1;
     idle         = 0;
     while (t < CYCLE_LIMIT && idle < 16) begin
-      @(negedge clk);
-      check_outputs();
       if (pending.size() == 0) begin
         loads_on = 1'b0;
       end
@@ -537,31 +687,42 @@ module tb_match_lane;
       if (stage[8] >= 0 && !hold_plan[t]) begin
         tally(stage[8]);
       end
-      advance_stages(t);
+      advance_stages();
+      @(negedge clk);
+      check_outputs();
       idle = (pending.size() == 0 && !slot_valid[0] && !slot_valid[1]) ? idle + 1 : 0;
       t++;
     end
-    @(negedge clk);
-    check_outputs();
 
     if (pending.size() != 0 || slot_valid[0] || slot_valid[1]) begin
       failures++;
       $display("FAIL traffic did not finish in %0d cycles", CYCLE_LIMIT);
     end
 
+    idle_edges(12);
+
+    // Class 0 takes every byte
+    table_bytes[0] = 8'h00;
+    table_bytes[1] = 8'hff;
+    for (int n = 0; n < TABLE_BYTES; n++) begin
+      class_table[8 * n +: 8] = table_bytes[n];
+    end
+    idle_edges(2);
+
+    // Bubbles between MATCH beats
+    stale_bubbles(64);
+
+    // Resets under hold
+    reset_under_hold(2, 1);
+    reset_under_hold(3, 3);
+
     // Reset in the middle of a hold
-    rd_en    = 1'b1;
-    ld_en    = 1'b0;
-    push_en  = 1'b0;
-    drain_en = 1'b0;
-    hold     = 1'b0;
-    rd_kind  = KIND_MATCH;
-    repeat (5) @(negedge clk);
-    rd_en = 1'b0;
-    hold  = 1'b1;
-    @(negedge clk);
-    rst = 1'b1;
-    @(negedge clk);
+    for (int n = 0; n < 5; n++) begin
+      last_read = pick_read(KIND_MATCH, 8'($urandom), 1'($urandom));
+      directed_edge(1'b1, last_read, 1'b0, 1'b0);
+    end
+    directed_edge(1'b0, last_read, 1'b1, 1'b0);
+    directed_edge(1'b0, last_read, 1'b1, 1'b1);
     rst = 1'b0;
     check_reset_state();
 
