@@ -45,7 +45,10 @@ full.
   GDS, LEF, Liberty per corner, netlist, parasitics, constraints of both
   levels), with the lane's abstract and timing views and the north pin
   order committed under `views/` and compared with a fresh build by the
-  top's sign-off; integration notes in `doc/integration.rst`.
+  top's sign-off; integration notes in `doc/integration.rst`; the lane's
+  own bench at its ports (`make lane-unit`, in CI), which kills four of
+  the five lane mutants that the unit's bench cannot reach
+  (`runs/signoff_lane.rst`, section 2).
 - Open: the plan's 10 ps between a lane's boundary registers and the top
   registers facing them (design review R8). The worst pair is 45.0 ps
   slow, 33.2 ps typical, 26.3 ps fast on run T17; each set of registers
@@ -58,7 +61,10 @@ full.
   twice the requirements' estimates (listed in `signoff/pending`); the lane
   summary reduces to a three-bit end state (`doc/design_review.rst`, R10),
   so the carry path is short; `scan_out` shows a data register in
-  functional mode and is undefined after reset; the DRC check reads a
+  functional mode and is undefined after reset; one lane mutant (the
+  write buffer's push enable coming out of reset set) survives every bench,
+  since no stimulus that the lane's contract allows can show it; the DRC
+  check reads a
   fifth of the top's 10 um windows, as the sign-off command does at this
   die size.
 
