@@ -57,6 +57,36 @@ recorded in runs/signoff.csv. The lines below are the run's own.
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS string_match_unit: 31 passed; not applicable: frozen, antenna, record
 
+From a clean checkout
+---------------------
+
+``make signoff SIGNOFF_THREADS=14`` in a fresh clone of commit 1f6341b,
+with a build folder of its own, rebuilt both levels from synthesis, ran
+both whole sign-offs, the project's scripts and the hand-off set in about
+95 minutes. Its last lines:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS match_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals
+   PASS  rebuilt      5 of 5 items passed, 7 s
+   PASS  drc          3 of 3 items passed, 4284 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS string_match_unit: 31 passed; not applicable: lock, frozen, antenna
+   XCHECK PASS
+   SCAN PASS: 72 chains on 72 scan ports, 5120 shifts
+   FLAT PASS: 4 sessions
+   SKEW FAIL top slow: port registers within 14.1 ps of the mean (limit 30), lane boundary pairs within 45.0 ps (limit 10)
+   SKEW FAIL: 3 of 6 sessions
+   PASS: floorplan and scan targets met
+   PASS: SLVT share 6.1%, limit 28%
+
+The clone lies outside the project's usual place, so the lock check found
+no locked files to compare and reads N/A there; in the run above it passes.
+Every figure equals the recorded one (record passes at both levels). The
+make ends in an error for ``make clock-skew`` alone, on the plan's
+lane-boundary item (runs/top_closure.rst, section 4).
+
 Items of note from report.json:
 
 .. code-block:: text

@@ -29,7 +29,9 @@ layout run.
 **Both levels have SIGNOFF PASS.** The lane's whole sign-off run passed 28
 checks (`runs/signoff_lane.rst`), and the top's whole run, with the eight
 lanes as hardened macros, passed 31 checks with frozen, antenna and record
-not applicable (`runs/signoff_top.rst`). Of the project's own scripts
+not applicable (`runs/signoff_top.rst`). `make signoff` in a fresh clone
+of commit 1f6341b rebuilt both levels and gave SIGNOFF PASS at both again,
+with every recorded figure equal. Of the project's own scripts
 (`make signoff-scripts`), the four-state reset check, the scan shift
 through all 72 chains, flat timing across the hierarchy and the floorplan,
 utilization, SLVT and channel checks pass; `make clock-skew` fails on the
