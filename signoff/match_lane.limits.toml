@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.028]
 name = "*"
 period_ns = 0.937
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: die 112.32 x 149.58 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16810

@@ -109,3 +109,8 @@ max = 12
 figure = "throughput_gbps"
 value = "bench_beats_per_cycle * 256 / period_ns"
 min = 273.0
+
+# Outline at RTL freeze: die 992 x 220 um, eight lanes in one row, 4.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 218300

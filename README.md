@@ -59,8 +59,7 @@ full.
   the lane's own tree (run L8, not kept), left it open
   (`runs/top_closure.rst`, `signoff/pending`). Flat hold meets at every
   boundary.
-- Noticed and left alone: the locked limits plan 48,000 and 36,000 cells,
-  twice the requirements' estimates (listed in `signoff/pending`); the lane
+- Noticed and left alone: the lane
   summary reduces to a three-bit end state (`doc/design_review.rst`, R10),
   so the carry path is short; `scan_out` shows a data register in
   functional mode and is undefined after reset; one lane mutant (the
