@@ -501,7 +501,7 @@ scan-fault: $(SCAN_CELLS)/done
 # Flat timing and clock skew across the hierarchy
 # ============================================================================
 # The routed top and the routed lane are read as one netlist, each level with
-# its own parasitics. Every mode and corner runs in a session of its own, and
+# its own parasitics, those of the hand-off set (with the vias' resistance). Every mode and corner runs in a session of its own, and
 # the last line gives the verdict over all sessions; a session that stops
 # without its own verdict fails.
 .PHONY: flat-timing clock-skew
@@ -514,11 +514,13 @@ SKEW_CORNERS      ?= slow typical fast
 FLAT_SDC_DIR      ?= constraints
 FLAT_TOP_RESULTS  ?= build/string_match_unit/results/asap7/string_match_unit/base
 FLAT_LANE_RESULTS ?= $(LANE_RESULTS)
+FLAT_TOP_SPEF     ?= $(HANDOFF_DIR)/string_match_unit.spef
+FLAT_LANE_SPEF    ?= $(HANDOFF_LANE)/$(LANE).spef
 FLAT_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
                      TOP_NETLIST=$(abspath $(FLAT_TOP_RESULTS))/6_final.v \
-                     TOP_SPEF=$(abspath $(FLAT_TOP_RESULTS))/6_final.spef \
+                     TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
                      LANE_NETLIST=$(abspath $(FLAT_LANE_RESULTS))/6_final.v \
-                     LANE_SPEF=$(abspath $(FLAT_LANE_RESULTS))/6_final.spef
+                     LANE_SPEF=$(abspath $(FLAT_LANE_SPEF))
 
 # $(call flat_verdict,WORD,LOG): the session's failures and verdict, and
 # whether it passed
@@ -530,7 +532,7 @@ endef
 # ----------------------------------------------------------------------------
 # Setup and hold, both modes, slow and fast corners
 # ----------------------------------------------------------------------------
-flat-timing:
+flat-timing: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 	@mkdir -p $(FLAT_DIR)
 	@sessions=0; failed=0; \
 	for mode in $(FLAT_MODES); do \
@@ -552,7 +554,7 @@ flat-timing:
 # ----------------------------------------------------------------------------
 # Clock insertion and skew, lane alone and the flat top, mode func
 # ----------------------------------------------------------------------------
-clock-skew:
+clock-skew: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 	@mkdir -p $(FLAT_DIR)
 	@sessions=0; failed=0; \
 	for level in lane top; do \
@@ -577,8 +579,9 @@ clock-skew:
 # ============================================================================
 # Rebuilds both levels to GDS, runs the sign-off command on the lane and then
 # the top (one whole run at a time: the top's levels check reads the lane's
-# report), then the project's own checks. Each step runs even when an
-# earlier one failed, and the target fails if any did.
+# report), the hand-off set and its timing, then the project's own checks.
+# Each step runs even when an earlier one failed, and the target fails if
+# any did.
 SIGNOFF_THREADS ?= 8
 TOP_FINAL_DEF    = build/string_match_unit/results/asap7/string_match_unit/base/6_final.def
 
@@ -589,8 +592,9 @@ signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) lane-gds lane-views top-gds || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-sta || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
 signoff-lane:

@@ -220,11 +220,18 @@ $(TOP_REPORTS)/paths_%_slow.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/6_fin
 # Liberty view a corner (each from a session of its own, with the lanes'
 # view of that corner), its netlist, parasitics, constraints of both modes
 # and the north pin order; the lane's own set in build/handoff/match_lane.
+# The parasitics carry the vias' resistance, and the constraints name each
+# reference register, so that the set reads in an STA on its own
+# (make handoff-sta).
 HANDOFF_DIR      := build/handoff
 TOP_VIEW_SDC     := $(TOP_DIR)/$(TOP)_views.sdc
 TOP_FINAL        := $(TOP_RESULTS)/6_final
 LANE_FINAL_BASE  := build/match_lane/results/asap7/match_lane/base/6_final
 HANDOFF_LANE     := $(HANDOFF_DIR)/match_lane
+HANDOFF_MODES    := func shift
+HANDOFF_CORNERS  := slow typical fast
+HANDOFF_SDC      := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc \
+                      $(HANDOFF_LANE)/match_lane.$(mode).sdc)
 
 # The committed part of the hand-off: the lane's abstract and timing views
 # and the north pin order. The top's sign-off compares these copies with
@@ -232,26 +239,96 @@ HANDOFF_LANE     := $(HANDOFF_DIR)/match_lane
 COMMITTED_LANE   := views/match_lane
 COMMITTED_TOP    := views/$(TOP)
 
-.PHONY: handoff views
+.PHONY: handoff views handoff-sta handoff-faults
 views: lane-views $(TOP_DIR)/north_pin_order.txt
 	@mkdir -p $(COMMITTED_LANE) $(COMMITTED_TOP)
 	cp $(LANE_VIEWS)/match_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/match_lane_$(corner).lib) \
 	  $(COMMITTED_LANE)/
 	cp $(TOP_DIR)/north_pin_order.txt $(COMMITTED_TOP)/
 
-handoff: $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,slow typical fast,$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
-         $(TOP_DIR)/north_pin_order.txt lane-views
+handoff: $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+         $(TOP_DIR)/north_pin_order.txt lane-views $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_LANE)/match_lane.spef \
+         $(HANDOFF_SDC)
 	@mkdir -p $(HANDOFF_LANE)
 	cp $(TOP_FINAL).gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(TOP_FINAL).v $(HANDOFF_DIR)/$(TOP).v
-	cp $(TOP_FINAL).spef $(HANDOFF_DIR)/$(TOP).spef
-	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(TOP_DIR)/north_pin_order.txt $(HANDOFF_DIR)/
+	cp $(TOP_DIR)/north_pin_order.txt $(HANDOFF_DIR)/
 	cp $(LANE_FINAL_BASE).gds $(HANDOFF_LANE)/match_lane.gds
 	cp $(LANE_FINAL_BASE).v $(HANDOFF_LANE)/match_lane.v
-	cp $(LANE_FINAL_BASE).spef $(HANDOFF_LANE)/match_lane.spef
-	cp $(LANE_VIEWS)/match_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/match_lane_$(corner).lib) \
-	  constraints/match_lane.func.sdc constraints/match_lane.shift.sdc $(HANDOFF_LANE)/
+	cp $(LANE_VIEWS)/match_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/match_lane_$(corner).lib) \
+	  $(HANDOFF_LANE)/
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_LANE)
+
+# ----------------------------------------------------------------------------
+# Hand-off parasitics and constraints
+# ----------------------------------------------------------------------------
+# The router's extraction leaves the vias at zero ohms; the hand-off
+# parasitics come from OpenROAD's, with the platform's via resistance, on
+# the routed DEF (tools/README.rst).
+$(HANDOFF_DIR)/$(TOP).spef: $(TOP_FINAL).gds flow/common/write_handoff_spef.tcl
+	@mkdir -p $(@D)
+	STAGE_DEF=$(abspath $(TOP_FINAL).def) MACRO_LEFS=$(abspath $(LANE_VIEWS)/match_lane.lef) \
+	SPEF_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	  openroad -no_splash -no_init -threads 4 -exit flow/common/write_handoff_spef.tcl > $(@:.spef=.spef.log) 2>&1 \
+	  || (tail -20 $(@:.spef=.spef.log); exit 1)
+
+$(HANDOFF_LANE)/match_lane.spef: $(LANE_FINAL_BASE).gds flow/common/write_handoff_spef.tcl
+	@mkdir -p $(@D)
+	STAGE_DEF=$(abspath $(LANE_FINAL_BASE).def) MACRO_LEFS=$(abspath $(PLATFORM_DIR))/lef/fakeram7_64x256.lef \
+	SPEF_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	  openroad -no_splash -no_init -threads 4 -exit flow/common/write_handoff_spef.tcl > $(@:.spef=.spef.log) 2>&1 \
+	  || (tail -20 $(@:.spef=.spef.log); exit 1)
+
+# One file a mode, the reference registers picked with all corners loaded
+$(HANDOFF_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).spef $(TOP_LANE_VIEWS) \
+                             flow/common/write_handoff_sdc.tcl
+	STAGE_ODB=$(abspath $(TOP_FINAL).odb) STAGE_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP).spef) \
+	STAGE_SDC=$(abspath $<) SDC_OUT=$(abspath $@) VIEW_MACRO_DIR=$(abspath $(LANE_VIEWS)) \
+	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	  $(call pnr_script_threads,flow/common/write_handoff_sdc.tcl,4) > $(@:.sdc=.sdc.log) 2>&1 \
+	  || (tail -20 $(@:.sdc=.sdc.log); exit 1)
+
+$(HANDOFF_LANE)/match_lane.%.sdc: constraints/match_lane.%.sdc $(HANDOFF_LANE)/match_lane.spef \
+                                  flow/common/write_handoff_sdc.tcl
+	STAGE_ODB=$(abspath $(LANE_FINAL_BASE).odb) STAGE_SPEF=$(abspath $(HANDOFF_LANE)/match_lane.spef) \
+	STAGE_SDC=$(abspath $<) SDC_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	  $(call pnr_script_threads,flow/common/write_handoff_sdc.tcl,4) > $(@:.sdc=.sdc.log) 2>&1 \
+	  || (tail -20 $(@:.sdc=.sdc.log); exit 1)
+
+# ----------------------------------------------------------------------------
+# Hand-off timing, from the set alone
+# ----------------------------------------------------------------------------
+# One STA session a level, mode and corner, each compared with the level's
+# sign-off run. The kit's clock-gate cells carry a condition on their clock
+# arc that stops the clock when the test enable is held at 1 (shift mode),
+# so the sessions read copies of the sequential libraries without it.
+HANDOFF_STA_DIR  := build/handoff_sta
+HANDOFF_LIBS     := $(HANDOFF_STA_DIR)/libs
+
+$(HANDOFF_LIBS)/copied: $(PLATFORM_DONE)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	for lib in $(abspath $(PLATFORM_DIR))/lib/NLDM/*; do ln -s $$lib $(@D)/; done
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_*.lib; do \
+	  rm $(@D)/$$(basename $$lib); \
+	  sed 's/^\([[:space:]]*\)when : "(ENA) + (!ENA \* SE)";/\1/' $$lib > $(@D)/$$(basename $$lib); \
+	done
+	touch $@
+
+handoff-sta: handoff $(HANDOFF_LIBS)/copied
+	@status=0; \
+	for level in match_lane $(TOP); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) CELL_LIB_DIR=$(abspath $(HANDOFF_LIBS)) \
+	        sta -no_init -exit scripts/handoff_sta.tcl > $(HANDOFF_STA_DIR)/$${level}_$${mode}_$${corner}.log 2>&1 & \
+	    done; \
+	  done; \
+	  wait; \
+	  $(PYTHON) scripts/check_handoff_sta.py build/signoff/$$level/report.json \
+	    $(HANDOFF_STA_DIR)/$${level}_*.log || status=1; \
+	done; \
+	exit $$status
 
 $(TOP_VIEW_SDC): $(TOP_SDC)
 	@mkdir -p $(@D)
@@ -274,3 +351,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(TOP_FINAL).gds $(TOP_VIEW_SDC) $(LANE_VIEWS)/matc
 	  $(call pnr_script,flow/common/write_timing_view.tcl) > $(@:.lib=.log) 2>&1 \
 	  || (tail -20 $(@:.lib=.log); exit 1)
 	sed -i '1{/generated-by: /d}' $@
+
+# Broken copies of the lane's set, each of which the checks above must catch
+handoff-faults: handoff-sta
+	bash tests/handoff/faults.sh
