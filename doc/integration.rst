@@ -47,7 +47,7 @@ constraints those are the crossings into the synchronizers and the class
 table, which start and end inside the unit; the reset exceptions name only
 their ports and stay in the model. Figures that rest on the SRAMs'
 typical-only view with its 10% derate are estimates (doc/plan.rst,
-section 5).
+section 9).
 
 3 Outline and pins
 ==================
@@ -55,9 +55,9 @@ section 5).
 The die is 992 x 220 um, core inset 1.08 um, with routing on M1 to M7 and
 the supply mesh on M8 and M9. The 4,205 north pins (``load_*``,
 ``result_*``, ``issue_*``) are on M5 and M7 in the load-store unit's byte
-order over each lane; ``ring_*`` enter the west edge and ``match_*`` leave
-the east edge on M4; the clocks, resets and scan pins are on the south
-edge. ``north_pin_order.txt`` gives every north pin's place.
+order over each lane; ``ring_*`` are on the west edge and ``match_*`` on
+the east edge, both on M4; the clocks, resets and scan pins are on the
+south edge. ``north_pin_order.txt`` gives every north pin's place.
 
 4 Clocks
 ========
@@ -97,9 +97,11 @@ give each budget a ``-reference_pin`` of its own.
 
 The supplies are ``VDD`` and ``VSS``. The top's M9 straps are meant for
 bumps on a 50 um grid for each rail, the VSS grid half a pitch off the VDD
-grid; the sign-off's static drop analysis feeds them so and reads 0.39% on
-VDD and 0.32% on VSS, within the 3% of the requirements (2.0% for the top).
-Other bump pitches need a new drop analysis.
+grid. The static drop analysis of the top's sign-off (run T17) feeds them
+so, with each lane drawing the current of its run, and reads 1.10% on both
+VDD and VSS against the top's share of 2.0%. The lane's sign-off (run L7)
+reads 0.40% against its 1.0%, so the unit drops at most 1.50%, within the
+3% of the requirements. Other bump pitches need a new drop analysis.
 
 7 Resets and test
 =================
@@ -109,12 +111,15 @@ they may be asserted and released in any order. After power-up one ring
 load is required before the first CLASSIFY, MATCH or FIND
 (doc/interface.rst). In mode ``shift`` both clocks run at 10 ns with
 ``scan_en`` at 1; the 72 chains of at most 466 flops run from
-``scan_in[N]`` to ``scan_out[N]`` and invert, since the scan flop has only
-an inverted output.
+``scan_in[N]`` to ``scan_out[N]``. The scan flop has only an inverted
+output, so the stored polarity alternates along a chain. Every chain holds
+an even number of flops and does not invert from end to end
+(``make scan-top``).
 
 8 Status
 ========
 
-See the README for what is signed off and what is open. The lane partition
-has SIGNOFF PASS; the top's whole sign-off is recorded in
-runs/signoff_top.rst.
+See the README for what is signed off and what is open. Both levels have
+SIGNOFF PASS: the lane's whole sign-off run on L7 passed 28 checks
+(runs/signoff_lane.rst), and the top's on T17, with the lanes as hardened
+macros, passed 31 (runs/signoff_top.rst).
