@@ -13,38 +13,81 @@ Every layout run that decided something is listed below, in order. Setup
 figures are at the slow corner and hold figures the worst over the corners,
 in ps, from the flow's own reports unless marked "sign-off". Overflow is the
 global router's, in edges over the adjusted capacity. Area is the standard
-cell area with taps, in um2. A dash means the stage was not reached. The
-record that names each run gives its paths, cause and fix.
+cell area with taps, in um2. A dash means the stage was not reached, and
+"n/k" that the figure was not kept. The record that names each run gives
+its paths, cause and fix.
 
-=====  =========  ================================  =========  ===============  ===========  ======  =====  ===  =======  ===================
-Run    Level      Change                            Reached    WNS              TNS          Hold    Ovfl   DRC  Area     Record
-=====  =========  ================================  =========  ===============  ===========  ======  =====  ===  =======  ===================
-L1     lane       first floorplan, 110 x 136 core   place      +35.0            0            -7.8    -      -    2,255    lane_floorplan
-L2     lane       class_table budget 570 ps         place      +28.0            0            -       -      -    2,259    lane_sram_clock
-L3     lane       SRAM clocks 3 levels above leaf   GRT        -0.6             -1.0         -1.4    199    -    2,525    lane_sram_clock
-L4     lane       no setup check from scan_in       GRT        +16.1            0            +10.3   169    -    2,513    lane_sram_clock
-L5     lane       SRAM clock 1 level below source   route      +30.2            0            +10.0   269    4    -        lane_sram_clock
-L6     lane       1.08 um gap between SRAMs         GDS        +53.8 sign-off   0            +7.7    256    0    2,497    lane_sram_clock
-L7     lane       core 147.42 um tall (54%)         GDS        +50.0 sign-off   0            +4.9    -      0    2,485    lane_utilization
-L8     lane       tree skew limit 8 ps, not kept    GDS        +25.7            0            +10.1   -      -    -        top_closure
-T1     top        real lane views, default tree     CTS        -60.6            -214         -65.9   -      -    -        top_closure
-T2     top        tree skew bound 10 ps             CTS        -60.4            -196         +9.8    -      -    7,886    top_closure
-T3     top        clock gate copies, hold margin 3  GRT        -21.1            -442         +3.1    10     -    8,455    top_closure
-T4     top        density 0.50, repair at GRT       GRT        -72.3            -3,238       +7.6    9      -    8,454    top_closure
-T5     top        class table region                GDS        -7.9             -300         +1.3    2      26   8,323    top_closure
-T6     top        extraction-rule estimates         GDS        -46.7            -1,323       +2.0    2      0    8,202    top_closure
-T7     top        SDC re-read at GRT                GDS        -20.4            -305         +5.8    3      0    8,221    top_closure
-T8     top        hold pads only on missed ends     GDS        -6.3 sign-off    -            +0.5    1      0    7,497    top_closure
-T13    top        load_valid on M6 and M7           GDS        +18.9 sign-off   0            +1.3    3      0    7,472    top_closure
-T14    top        lane of run L7 (147 um core)      GDS        -27.7            -54.0        -1.0    -      0    -        top_relaunch
-T15    top        load register without gate        GDS        +14.3            0            -0.4    -      0    -        top_relaunch
-T16    top        routed hold margin 5 ps           GDS        +15.7            0            -0.6    -      0    -        top_relaunch
-T17    top        routed margins 25 ps and 8 ps     GDS        +11.6 sign-off   0            +1.0    -      0    -        signoff_top
-=====  =========  ================================  =========  ===============  ===========  ======  =====  ===  =======  ===================
+=====  =========  ================================  =========  ===============  ===========  ======  ========  ===  ========  ===================
+Run    Level      Change                            Reached    WNS              TNS          Hold    Ovfl      DRC  Area      Record
+=====  =========  ================================  =========  ===============  ===========  ======  ========  ===  ========  ===================
+L1     lane       first floorplan, 110 x 136 core   place      +35.0            0            -7.8    -         -    2,255     lane_floorplan
+L2     lane       class_table budget 570 ps         place      +28.0            0            -       -         -    2,259     lane_sram_clock
+L3     lane       SRAM clocks 3 levels above leaf   GRT        -0.6             -1.0         -1.4    199       -    2,525     lane_sram_clock
+L4     lane       no setup check from scan_in       GRT        +16.1            0            +10.3   169       -    2,513     lane_sram_clock
+L5     lane       SRAM clock 1 level below source   route      +30.2            0            +10.0   269       4    -         lane_sram_clock
+L6     lane       1.08 um gap between SRAMs         GDS        +53.8 sign-off   0            +7.7    256       0    2,497     lane_sram_clock
+L7     lane       core 147.42 um tall (54%)         GDS        +50.0 sign-off   0            +4.9    164       0    2,485     lane_utilization
+L8     lane       tree skew limit 8 ps, not kept    GDS        +25.7            0            +10.1   -         -    -         top_closure
+T1     top        real lane views, default tree     CTS        -60.6            -214         -65.9   -         -    -         top_closure
+T2     top        tree skew bound 10 ps             CTS        -60.4            -196         +9.8    -         -    7,886     top_closure
+T3     top        clock gate copies, hold margin 3  GRT        -21.1            -442         +3.1    10        -    8,455     top_closure
+T4     top        density 0.50, repair at GRT       GRT        -72.3            -3,238       +7.6    9         -    8,454     top_closure
+T5     top        class table region                GDS        -7.9             -300         +1.3    2         26   8,323     top_closure
+T6     top        extraction-rule estimates         GDS        -46.7            -1,323       +2.0    2         0    8,202     top_closure
+T7     top        SDC re-read at GRT                GDS        -20.4            -305         +5.8    3         0    8,221     top_closure
+T8     top        hold pads only on missed ends     GDS        -6.3 sign-off    -            +0.5    1         0    7,497     top_closure
+T13    top        load_valid on M6 and M7           GDS        +18.9 sign-off   0            +1.3    3         0    7,472     top_closure
+T14    top        lane of run L7 (147 um core)      GDS        -27.7            -54.0        -1.0    n/k [1]_  0    7,828     top_relaunch
+T15    top        load register without gate        GDS        +14.3            0            -0.4    n/k [2]_  0    n/k [2]_  top_relaunch
+T16    top        routed hold margin 5 ps           GDS        +15.7            0            -0.6    n/k [1]_  0    7,990     top_relaunch
+T17    top        routed margins 25 ps and 8 ps     GDS        +11.6 sign-off   0            +1.0    4         0    8,121     signoff_top
+=====  =========  ================================  =========  ===============  ===========  ======  ========  ===  ========  ===================
 
 Runs T9 to T12 repaired the routed database and buffered ports that the
 flow had left bare; they ended near -2 ps and are described in the top's
 record.
+
+Run T13's 15,326 hold cells are the last count in the top's record. The
+table below gives the hold cells of the top runs from T13 on and of the
+lane of run L7, with the insertion delay of ``core_clk`` at the slow corner.
+
+=====  ==========  ===================  =========================
+Run    Hold cells  Insertion mean (ps)  Insertion min to max (ps)
+=====  ==========  ===================  =========================
+L7     2,155       268.1                257.1 to 282.0
+T13    15,326      589.9                580.3 to 605.7
+T14    20,641      n/k [3]_             n/k [3]_
+T15    n/k [2]_    n/k [2]_             n/k [2]_
+T16    21,993      856.8                842.2 to 871.3
+T17    24,215      856.8                842.3 to 871.4
+=====  ==========  ===================  =========================
+
+Hold cells are the cells that the hold repair inserted (named ``hold*``)
+and that remain in the routed layout, as the flow's final report counts
+them. For run T13 the repair's logs give the same count. For run T17 they
+give 24,386, of which 171 are no longer in the routed layout. The hold
+cells of runs T14 and T16, and their areas in the run table, were counted
+on the copies of their routed layouts that their sign-off runs kept.
+
+The insertion delay is the latency of ``core_clk`` at each register's
+clock pin, midway between its early and late arrival, from the sign-off
+timing run at the slow corner (SS, mode func) on the sign-off extraction.
+The table gives its mean and its range over the registers, 10,712 at the
+top and 2,792 in the lane. The SRAMs and the lanes' clock pins are not
+counted. ``make clock-skew`` on the flow's own parasitics, without the
+vias' resistance, gave a mean of 837.3 ps (823.9 to 851.3) on run T17 and
+269.3 ps (257.7 to 278.6) on the lane of run L7; since commit dd04b06 it
+reads the hand-off parasitics.
+
+.. [1] The global routing logs of runs T14 to T16 were overwritten by the
+   next run in the same build folder. The copies that sign-off kept of
+   runs T14 and T16 hold the routed layout, which does not give the
+   router's overflow.
+.. [2] No database, log or report of run T15 was kept. Its figures in the
+   run table are those recorded at the time (runs/top_relaunch.rst).
+.. [3] The sign-off run on T14 ended during extraction, before any clock
+   arrival was written, and the flow's own reports of the run were
+   overwritten.
 
 2 Sign-off runs
 ===============
