@@ -159,9 +159,12 @@ $(foreach stage,place cts grt final,$(foreach corner,slow typical fast,\
   $(eval $(call lane_report,$(stage),$(corner)))))
 
 # ----------------------------------------------------------------------------
-# Views for the top
+# Views for the top's flow
 # ----------------------------------------------------------------------------
-# One Liberty view a corner, each from a session with that corner alone.
+# One Liberty view a corner, each from a session with that corner alone, on
+# the flow's own parasitics. The views for the top's sign-off and the
+# hand-off are written the same way from the hand-off parasitics
+# (flow/string_match_unit/top.mk).
 # The constraints go without their driving cells, which the timing model
 # would count into every arc.
 LANE_VIEWS       := $(LANE_DIR)/views
@@ -501,7 +504,8 @@ scan-fault: $(SCAN_CELLS)/done
 # Flat timing and clock skew across the hierarchy
 # ============================================================================
 # The routed top and the routed lane are read as one netlist, each level with
-# its own parasitics, those of the hand-off set (with the vias' resistance). Every mode and corner runs in a session of its own, and
+# its own parasitics, those of the hand-off set (with the vias' resistance),
+# under the top's hand-off constraints. Every mode and corner runs in a session of its own, and
 # the last line gives the verdict over all sessions; a session that stops
 # without its own verdict fails.
 .PHONY: flat-timing clock-skew
@@ -532,7 +536,7 @@ endef
 # ----------------------------------------------------------------------------
 # Setup and hold, both modes, slow and fast corners
 # ----------------------------------------------------------------------------
-flat-timing: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
+flat-timing: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(foreach mode,$(FLAT_MODES),$(HANDOFF_DIR)/string_match_unit.$(mode).sdc)
 	@mkdir -p $(FLAT_DIR)
 	@sessions=0; failed=0; \
 	for mode in $(FLAT_MODES); do \
@@ -540,7 +544,7 @@ flat-timing: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 	    log=$(FLAT_DIR)/timing_$${mode}_$${corner}.log; \
 	    start=$$(date +%s); \
 	    $(FLAT_INPUTS) FLAT_MODE=$$mode REPORT_CORNER=$$corner \
-	    FLAT_SDC=$(abspath $(FLAT_SDC_DIR))/string_match_unit.$$mode.sdc \
+	    FLAT_SDC=$(abspath $(HANDOFF_DIR))/string_match_unit.$$mode.sdc \
 	    LANE_SDC=$(abspath $(FLAT_SDC_DIR))/$(LANE).$$mode.sdc \
 	      $(call pnr_script_threads,scripts/flat_timing.tcl,$(FLAT_THREADS)) > $$log 2>&1; rc=$$?; \
 	    $(call flat_verdict,FLAT,$$log); \
@@ -600,7 +604,7 @@ signoff:
 signoff-lane:
 	signoff run signoff/$(LANE).toml -j $(SIGNOFF_THREADS)
 
-signoff-top:
+signoff-top: lane-handoff-views
 	signoff run signoff/string_match_unit.toml -j $(SIGNOFF_THREADS)
 
 signoff-scripts:

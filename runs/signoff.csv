@@ -24,11 +24,11 @@ string_match_unit,core_area_um2,215405
 string_match_unit,die_area_um2,218240
 string_match_unit,excepted_endpoints,564
 string_match_unit,exceptions,26
-string_match_unit,hold_slack_ns,0.001044
+string_match_unit,hold_slack_ns,0.00221
 string_match_unit,max_delays_ns,0.937
 string_match_unit,period_ns,0.937
 string_match_unit,power_mw,257.421
-string_match_unit,setup_slack_ns,0.011565
+string_match_unit,setup_slack_ns,0.015334
 string_match_unit,synth_cells,24075
 string_match_unit,throughput_gbps,273.212
 string_match_unit,timed_endpoints,55878

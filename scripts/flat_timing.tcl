@@ -72,9 +72,8 @@ if {[llength $unannotated]} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The top's constraints count the port budgets from the mean clock arrival,
-# which here takes in the lanes' registers too.
-set ::clock_tree_built 1
+# The top's hand-off constraints, whose port budgets count from the top
+# register that they name, as in the top's sign-off
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
@@ -95,10 +94,6 @@ if {$bank_derates == 0} {
   exit 1
 }
 puts "Read and linked in [expr {[clock seconds] - $started}] s"
-foreach clock {core_clk ring_clk} {
-  puts [format "Port budgets of %s from %.1f ps, the mean arrival at all registers, the lanes' too" $clock \
-    [mean_clock_arrival $clock]]
-}
 
 # ============================================================================
 # Slack

@@ -14,7 +14,10 @@ TOP_NETLIST      := $(TOP_DIR)/synth/$(TOP).v
 TOP_RESULTS      := $(TOP_DIR)/results/asap7/$(TOP)/base
 TOP_STAMPS       := $(TOP_DIR)/stamps
 
-# The lanes stand in the top as hardened macros
+# The lanes stand in the top as hardened macros. The top's flow reads the
+# views written from the lane flow's own parasitics, without the vias'
+# resistance, which run T17 was laid out against; the top's sign-off and
+# the hand-off read those written from the hand-off parasitics.
 LANE_VIEWS       := build/match_lane/views
 TOP_MACRO_LEFS   := $(LANE_VIEWS)/match_lane.lef
 TOP_MACRO_LIBS   := $(LANE_VIEWS)/match_lane_slow.lib
@@ -232,6 +235,7 @@ HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_SDC      := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc \
                       $(HANDOFF_LANE)/match_lane.$(mode).sdc)
+HANDOFF_LANE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/match_lane_$(corner).lib)
 
 # The committed part of the hand-off: the lane's abstract and timing views
 # and the north pin order. The top's sign-off compares these copies with
@@ -239,24 +243,22 @@ HANDOFF_SDC      := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode
 COMMITTED_LANE   := views/match_lane
 COMMITTED_TOP    := views/$(TOP)
 
-.PHONY: handoff views handoff-sta handoff-faults
-views: lane-views $(TOP_DIR)/north_pin_order.txt
+.PHONY: handoff views handoff-sta handoff-faults lane-handoff-views
+views: lane-views $(HANDOFF_LANE_LIBS) $(TOP_DIR)/north_pin_order.txt
 	@mkdir -p $(COMMITTED_LANE) $(COMMITTED_TOP)
-	cp $(LANE_VIEWS)/match_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/match_lane_$(corner).lib) \
-	  $(COMMITTED_LANE)/
+	cp $(LANE_VIEWS)/match_lane.lef $(HANDOFF_LANE_LIBS) $(COMMITTED_LANE)/
 	cp $(TOP_DIR)/north_pin_order.txt $(COMMITTED_TOP)/
 
 handoff: $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
          $(TOP_DIR)/north_pin_order.txt lane-views $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_LANE)/match_lane.spef \
-         $(HANDOFF_SDC)
+         $(HANDOFF_SDC) $(HANDOFF_LANE_LIBS)
 	@mkdir -p $(HANDOFF_LANE)
 	cp $(TOP_FINAL).gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(TOP_FINAL).v $(HANDOFF_DIR)/$(TOP).v
 	cp $(TOP_DIR)/north_pin_order.txt $(HANDOFF_DIR)/
 	cp $(LANE_FINAL_BASE).gds $(HANDOFF_LANE)/match_lane.gds
 	cp $(LANE_FINAL_BASE).v $(HANDOFF_LANE)/match_lane.v
-	cp $(LANE_VIEWS)/match_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/match_lane_$(corner).lib) \
-	  $(HANDOFF_LANE)/
+	cp $(LANE_VIEWS)/match_lane.lef $(HANDOFF_LANE)/
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_LANE)
 
 # ----------------------------------------------------------------------------
@@ -279,11 +281,23 @@ $(HANDOFF_LANE)/match_lane.spef: $(LANE_FINAL_BASE).gds flow/common/write_handof
 	  openroad -no_splash -no_init -threads 4 -exit flow/common/write_handoff_spef.tcl > $(@:.spef=.spef.log) 2>&1 \
 	  || (tail -20 $(@:.spef=.spef.log); exit 1)
 
+# The lane's timing views from the hand-off parasitics, one corner a session
+lane-handoff-views: $(HANDOFF_LANE_LIBS)
+
+$(HANDOFF_LANE)/match_lane_%.lib: $(HANDOFF_LANE)/match_lane.spef $(LANE_VIEW_SDC) \
+                                  flow/common/write_timing_view.tcl flow/common/read_corner.tcl
+	STAGE_ODB=$(abspath $(LANE_FINAL_BASE).odb) STAGE_SPEF=$(abspath $<) \
+	VIEW_SDC=$(abspath $(LANE_VIEW_SDC)) VIEW_LIBRARY=match_lane_$* VIEW_CELL=match_lane \
+	LIB_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) REPORT_CORNER=$* \
+	  $(call pnr_script,flow/common/write_timing_view.tcl) > $(@:.lib=.log) 2>&1 \
+	  || (tail -20 $(@:.lib=.log); exit 1)
+	sed -i '1{/generated-by: /d}' $@
+
 # One file a mode, the reference registers picked with all corners loaded
-$(HANDOFF_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).spef $(TOP_LANE_VIEWS) \
+$(HANDOFF_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_LANE_LIBS) \
                              flow/common/write_handoff_sdc.tcl
 	STAGE_ODB=$(abspath $(TOP_FINAL).odb) STAGE_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP).spef) \
-	STAGE_SDC=$(abspath $<) SDC_OUT=$(abspath $@) VIEW_MACRO_DIR=$(abspath $(LANE_VIEWS)) \
+	STAGE_SDC=$(abspath $<) SDC_OUT=$(abspath $@) VIEW_MACRO_DIR=$(abspath $(HANDOFF_LANE)) \
 	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
 	  $(call pnr_script_threads,flow/common/write_handoff_sdc.tcl,4) > $(@:.sdc=.sdc.log) 2>&1 \
 	  || (tail -20 $(@:.sdc=.sdc.log); exit 1)
@@ -341,12 +355,12 @@ $(HANDOFF_DIR)/$(TOP).lef: $(TOP_FINAL).gds flow/common/write_abstract.tcl
 	  || (tail -20 $(@:.lef=.log); exit 1)
 	sed -i '1{/generated-by: /d}' $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(TOP_FINAL).gds $(TOP_VIEW_SDC) $(LANE_VIEWS)/match_lane_%.lib \
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).spef $(TOP_VIEW_SDC) $(HANDOFF_LANE)/match_lane_%.lib \
                              flow/common/write_timing_view.tcl flow/common/read_corner.tcl
 	@mkdir -p $(@D)
-	STAGE_ODB=$(abspath $(TOP_FINAL).odb) STAGE_SPEF=$(abspath $(TOP_FINAL).spef) \
+	STAGE_ODB=$(abspath $(TOP_FINAL).odb) STAGE_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP).spef) \
 	VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) VIEW_LIBRARY=$(TOP)_$* VIEW_CELL=$(TOP) \
-	VIEW_MACRO_LIBS=$(abspath $(LANE_VIEWS)/match_lane_$*.lib) \
+	VIEW_MACRO_LIBS=$(abspath $(HANDOFF_LANE)/match_lane_$*.lib) \
 	LIB_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) REPORT_CORNER=$* \
 	  $(call pnr_script,flow/common/write_timing_view.tcl) > $(@:.lib=.log) 2>&1 \
 	  || (tail -20 $(@:.lib=.log); exit 1)
