@@ -102,8 +102,9 @@ or run that covers it. Bench runs are named by their plusargs.
        clocked within 10 ps of each other. Hold buffers are counted in the
        top's estimate.
      - flat timing across the hierarchy at the fast corner (met);
-       ``make clock-skew`` (open: worst pair 45.0 ps on run T17, listed
-       in signoff/pending)
+       ``make clock-skew`` (open: worst pair 49.2 ps on run T17 with the
+       hand-off parasitics, 45.0 ps on the flow's own, listed in
+       signoff/pending)
    * - R9
      - The carry budget left out lane-to-lane skew, clock OCV and scan-flop
        setup. The class operands ran 850 um from a table at the west end.

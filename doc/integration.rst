@@ -20,7 +20,7 @@ unless a row names another run.
 ==============
 
 ``make handoff`` builds the set below into ``build/handoff`` from a clean
-checkout; the lane's abstract and timing views and the north pin order are
+checkout. The lane's abstract and timing views and the north pin order are
 also committed under ``views/``, and the top's sign-off compares them with
 the files just built.
 
@@ -32,22 +32,44 @@ File                                Content
 ``string_match_unit_CORNER.lib``    timing view at slow, typical and fast, one session a
                                     corner, the lanes read from their view of that corner
 ``string_match_unit.v``             routed netlist of the top, lanes as instances
-``string_match_unit.spef``          parasitics of the top's own nets
-``string_match_unit.func.sdc``      functional-mode constraints
-``string_match_unit.shift.sdc``     scan-shift constraints
+``string_match_unit.spef``          parasitics of the top's own nets, vias included
+``string_match_unit.func.sdc``      functional-mode constraints, references named
+``string_match_unit.shift.sdc``     scan-shift constraints, references named
 ``north_pin_order.txt``             position, port, layer and x of the 4,205 north pins
 ``match_lane/``                     the lane's GDS, LEF, three Liberty views, netlist,
-                                    parasitics and both modes' constraints
+                                    parasitics and both modes' constraints, made the
+                                    same way
 ==================================  ====================================================
+
+The parasitics are extracted from the routed DEF with the platform's
+extraction rules and its resistance for each via layer; they equal the
+parasitics of the sign-off runs. The layout flow's own final parasitics
+leave the vias at zero ohms and are not handed off.
 
 The timing views are written without the constraints' driving cells, which a
 timing model would count into every arc. The timing model leaves out the
 exceptions that name ``-through`` or ``-to`` points. In the top's
 constraints those are the crossings into the synchronizers and the class
 table, which start and end inside the unit; the reset exceptions name only
-their ports and stay in the model. Figures that rest on the SRAMs'
-typical-only view with its 10% derate are estimates (doc/plan.rst,
-section 9).
+their ports and stay in the model. The lane's views in the set are written
+from its hand-off parasitics, and the top's sign-off reads the same views;
+the top's layout flow read views written from the flow's own parasitics,
+without the vias' resistance. Figures that rest on the SRAMs' typical-only view with its 10% derate are
+estimates (doc/plan.rst, section 9).
+
+The set was checked as follows.
+
+* The top's sign-off compares the committed lane views and pin order with
+  the files just built (five files, ``[[rebuilt]]``).
+* ``make handoff-sta`` times each level in each mode and corner in OpenSTA
+  from the set alone (netlist, parasitics, constraints, the lane's views at
+  the top) and the kit's cell and SRAM libraries, and compares the worst
+  setup and hold slacks with the level's sign-off report. The 24 slacks
+  must lie within 2% of the period (18.7 ps).
+* ``make handoff-faults`` breaks six copies of the lane's set (the helper
+  sourced, clocks left ideal, parasitics cut short, a file missing, the
+  kit's clock-gate arc in shift mode, a budget moved by 30 ps), and each
+  must be caught.
 
 3 Outline and pins
 ==================
@@ -65,32 +87,56 @@ south edge. ``north_pin_order.txt`` gives every north pin's place.
 ``core_clk`` (0.937 ns) and ``ring_clk`` (10 ns) are asynchronous; the unit
 synchronizes everything that crosses between them (doc/crossings.rst).
 Each enters on the south edge through the unit's own tree. The insertion
-delay from the pin to the registers, from ``make clock-skew`` on run T17:
+delay from the pin to the registers, from ``make clock-skew`` on run T17
+with the hand-off parasitics:
 
 ==============  ============================  ==========  ==========  ==========
 Clock           Sinks                         Slow (ps)   Typ. (ps)   Fast (ps)
 ==============  ============================  ==========  ==========  ==========
-``core_clk``    top registers, mean           837.3       628.2       507.5
-``core_clk``    lane registers, mean          831.5       623.6       504.2
-``ring_clk``    registers, mean               355.2       267.3       216.4
+``core_clk``    top registers, mean           856.6       646.4       524.6
+``core_clk``    lane registers, mean          845.6       638.0       518.3
+``ring_clk``    registers, mean               350.3       264.0       213.7
 ==============  ============================  ==========  ==========  ==========
 
 The port budgets of the constraints count from the mean arrival at the
-unit's registers, so the core's registers that face the unit's ports
+top's own registers, so the core's registers that face the unit's ports
 should be clocked in line with that mean. The registers on port paths stand
-within 14.1 ps of it at every corner.
+within 14.6 ps of it at every corner.
 
 5 Budgets at the ports
 ======================
 
-Every ``core_clk`` port has a budget from the constraints: the issue link
-375 ps, the load and result links 470 ps, ``match_*`` 515 ps outside the
-unit, each with a minimum delay of 0. The ring ports have 4,000 ps. The
-inputs are timed from a ``BUFx2`` driver, the clocks from a ``BUFx4``, and
-each output into 5 fF. The constraints name the reference register at the
-mean arrival through the sign-off command's SDC helper
-(``/opt/signoff/sdc.tcl``, ``at_mean_arrival``); a flow without it must
-give each budget a ``-reference_pin`` of its own.
+In mode ``func`` every ``core_clk`` port has a budget outside the unit: the
+issue link 375 ps, the load and result links and the core scan inputs
+470 ps, ``match_*`` and the core scan outputs 515 ps, each with a minimum
+delay of 0. The ring ports and the ring's scan chain (port 48) have
+4,000 ps. In mode ``shift`` every port has 4,000 ps. The inputs are timed
+from a ``BUFx2`` driver, the clocks from a ``BUFx4``, and each output into
+5 fF. The budgets of the lane's ports are in doc/budgets.rst.
+
+Each budget counts from the unit's mean clock arrival, which the
+constraints give as a reference register (``-reference_pin``). The
+committed constraints find that register through the sign-off command's
+SDC helper (``at_mean_arrival``). The hand-off constraints are the same
+text with the register written out, picked with the slow, typical and fast
+corners loaded at once, and with ``set_propagated_clock`` in place of the
+helper's call. They source nothing:
+
+==================  ==========  ===============================================
+Level and mode      Clock       Reference register (clock pin)
+==================  ==========  ===============================================
+top, both modes     core_clk    ``u_load.data[422]$_DFF_P_/CLK``
+top, both modes     ring_clk    ``u_ring.chain[38]$_DFFE_PP_/CLK``
+lane, both modes    core_clk    ``u_write.g_slot[0].data_q[4]$_DFF_P_/CLK``
+==================  ==========  ===============================================
+
+The sign-off command picks its reference at each corner alone, so its
+registers may differ from these; the slacks agree within 0.6 ps (section
+2). In the kit's Liberty, the clock-gate cell's clock arc carries a
+condition that OpenSTA reads as no rising edge while the test enable is
+held at 1. In mode ``shift`` that leaves every gated register untimed, so
+the STA must read the sequential libraries with that condition dropped, as
+``make handoff-sta`` does at run time.
 
 6 Power
 =======

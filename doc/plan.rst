@@ -311,14 +311,16 @@ tree's leaves, the macros took 2,864 hold buffers and still missed hold by
 The top's tree is built with a 10 ps skew bound from the lanes' clock-tree
 delay in their Liberty views, with the clock gates of the load and result
 slices copied so that each slice enables its own gate. On run T17 its
-insertion to the top's registers is 837.3 ps at the slow corner and 507.5 ps
-at the fast one, on average (make clock-skew). Port registers stand within 14.1 ps of the
-mean arrival at every corner, against the limit of 30 ps. The plan asks for
+insertion to the top's registers is 856.6 ps at the slow corner and 524.6 ps
+at the fast one, on average (make clock-skew, with the hand-off
+parasitics). Port registers stand within 14.6 ps of the mean arrival at
+every corner, against the limit of 30 ps. The plan asks for
 a lane's boundary registers and the top registers that face them to be
 within 10 ps. On run T13 the mean offset of a lane's facing registers was
 up to 14.4 ps at the slow corner and 21.3 ps at the fast one, and on run
 T16 and again on run T17 the worst single pair is 45.0 ps at the slow
-corner and 26.3 ps at the fast one, so this stays open
+corner and 26.3 ps at the fast one on the flow's own parasitics, and
+49.2 ps and 27.5 ps with the vias' resistance, so this stays open
 (runs/top_closure.rst). Flat timing across the hierarchy meets hold at
 every boundary in both modes.
 
@@ -337,7 +339,8 @@ The 3% static drop of the requirements is shared out as 1.0% in a lane and
 
 Flops are replaced by scan flops after the floorplan and stitched by
 location after global placement. ASAP7's scan flop has only an inverted
-output, so the chains invert. A lane has six chains of 462 to 466 flops on
+output, so the stored polarity alternates along a chain; every chain holds
+an even number of flops and does not invert from end to end. A lane has six chains of 462 to 466 flops on
 its own scan ports, which the top carries straight to its ports 0 to 47.
 The top's own registers form chains on ports 48 to 71, with the ring-domain
 registers on a chain of their own. No chain holds more than 600 flops, and
