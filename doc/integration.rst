@@ -165,7 +165,11 @@ an even number of flops and does not invert from end to end
 8 Status
 ========
 
-See the README for what is signed off and what is open. Both levels have
-SIGNOFF PASS: the lane's whole sign-off run on L7 passed 28 checks
-(runs/signoff_lane.rst), and the top's on T17, with the lanes as hardened
-macros, passed 31 (runs/signoff_top.rst).
+Release 1.0 (doc/release.rst) is the set that this document describes.
+Both levels have SIGNOFF PASS in the whole runs of the release build
+(runs/release.rst). The plan's 10 ps between a lane's boundary registers
+and the top registers facing them is not met (49.2 ps worst pair at the
+slow corner, signoff/pending); flat timing across the hierarchy meets setup
+and hold at every boundary. The top's layout flow read lane views written
+from parasitics without the vias' resistance; its sign-off and this set use
+views written with it, and the next top layout should read those too.

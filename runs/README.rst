@@ -97,6 +97,11 @@ Level  Layout                               Result                              
 =====  ===================================  ==========================================  ======================
 lane   L7                                   SIGNOFF PASS, 28 checks                     signoff_lane
 top    T17, lanes of L7                     SIGNOFF PASS, 31 checks                     signoff_top
+top    T17, lane views with via resistance  PARTIAL, --only of 11 checks, recorded       signoff_top, section 5
+lane   L7, release build of 4c9e96a         SIGNOFF PASS, 29 checks                     release
+top    T17, release build of 4c9e96a        SIGNOFF PASS, 31 checks                     release
+lane   L7, release build, --release         SIGNOFF PASS, 29 checks                     release
+top    T17, release build, --release        SIGNOFF PASS, 31 checks                     release
 =====  ===================================  ==========================================  ======================
 
 The figures of both runs are in signoff.csv, which the record check of the

@@ -115,7 +115,7 @@ have no driving cells, reads a hold slack of -1.2 ps on its own; the
 sign-off run, with the drivers, reads +1.0 ps.
 
 2 Group runs before the whole run
-================================
+=================================
 
 The top's checks were run in groups, since a whole run of the top takes
 longer than the layout runs allowed between changes. The table below lists
@@ -182,3 +182,36 @@ The timing and layout checks of run T17 then all passed:
    figures: die_area_um2=2.1824e+05 cell_area_um2=7898.2 power_mw=15.034
             setup_slack_ns=0.011565 hold_slack_ns=0.001044 exceptions=26
    SIGNOFF PARTIAL string_match_unit (not signed off): 14 passed
+
+5 Lane views with the vias' resistance
+======================================
+
+The router's final extraction leaves every via at zero ohms (see
+tools/README.rst), and the lane's timing views had been written from it.
+The same layout, extracted with the platform's via resistance, gives the
+sign-off run's own parasitics, and views written from those clock the
+lane's boundary registers a little later. The top's sign-off and the
+hand-off now read these views (commit 4880996); the top's flow keeps the
+views that run T17 was laid out against. A run of the checks that read
+the views renewed the timing figures in runs/signoff.csv:
+
+.. code-block:: text
+
+   signoff run signoff/string_match_unit.toml --only timing,rebuilt,levels,macros --record -j 8
+   PASS  rebuilt      5 of 5 items passed, 3 s
+   PASS  slack        36 of 36 items passed, 276 s
+   PASS  macros       7 of 7 items passed, 483 s
+   PASS  clocks       16 of 16 items passed, 2108 s
+   PASS  sdc          21 of 21 items passed, 2115 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: setup_slack_ns=0.015334 hold_slack_ns=0.00221 timed_endpoints=55878
+
+===============  ==============  ==============
+Top, run T17     Setup (ps)      Hold (ps)
+===============  ==============  ==============
+Flow's views     +11.6           +1.0
+Via resistance   +15.3           +2.2
+===============  ==============  ==============
+
+The whole run of the release build (runs/release.rst) confirms both
+figures.

@@ -1,0 +1,104 @@
+.. ===========================================================================
+.. release.rst -- release 1.0 of the string-match unit
+.. ===========================================================================
+
+===============================
+String-Match Unit Release 1.0
+===============================
+
+1 Release
+=========
+
+Release 1.0 of ``string_match_unit`` is commit 4c9e96a, tagged ``v1.0``.
+Its layouts are lane run L7 and top run T17 (runs/README.rst), which
+``make`` rebuilt from that commit in a clean clone with an empty build
+folder, to the same DEF, netlist and parasitics. Later commits change
+only the documents and the run records. The RTL is frozen at commit
+9c7509e.
+
+2 Hand-off set
+==============
+
+``make handoff`` builds the set into ``build/handoff``:
+
+==================================  ====================================================
+File                                Content
+==================================  ====================================================
+``string_match_unit.gds``           routed top, the eight lanes' GDS merged
+``string_match_unit.lef``           abstract of the top
+``string_match_unit_CORNER.lib``    timing views at slow, typical and fast
+``string_match_unit.v``             routed netlist
+``string_match_unit.spef``          parasitics with the vias' resistance
+``string_match_unit.MODE.sdc``      constraints of modes ``func`` and ``shift``,
+                                    every reference register named
+``north_pin_order.txt``             place of each of the 4,205 north pins
+``match_lane/``                     the lane's GDS, LEF, three timing views, netlist,
+                                    parasitics and both modes' constraints
+==================================  ====================================================
+
+doc/integration.rst lists the files and how the set was checked.
+
+3 Signed off
+============
+
+Both levels have SIGNOFF PASS in the whole runs of the release build,
+with the die-area goals (lane 16,801 um2, top 218,240 um2) and every
+figure of runs/signoff.csv found again. Run with ``--release``, the
+sign-off command's release bars read:
+
+.. code-block:: text
+
+   SIGNOFF PASS match_lane: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS string_match_unit: 31 passed; not applicable: lock, frozen, antenna
+
+The lock check reads N/A in the clone only, which has no locked files
+beside it. The main figures of the release build:
+
+========================================  ======================================
+Figure                                    Release build
+========================================  ======================================
+Lane setup and hold slack                 +50.0 ps, +4.9 ps
+Top setup and hold slack, both modes      +15.3 ps, +2.2 ps
+Flat setup and hold across the hierarchy  +15.3 ps, +2.0 ps
+Throughput and latency                    273.2 GB/s, 10 cycles
+Static drop                               lane 0.40%, top 1.10%, 1.50% in all
+Power, workload at TT                     257.4 mW
+Placed instances                          210,780 standard cells and taps, 32 SRAMs
+========================================  ======================================
+
+The hand-off set, timed in OpenSTA from its own files, gives every worst
+slack of both levels, modes and corners within 0.6 ps of the sign-off
+runs. The reset check, scan shift through all 72 chains, flat timing and
+the floorplan, utilization, SLVT and channel checks pass
+(runs/release.rst).
+
+4 Open
+======
+
+One item of the plan is open. A lane's boundary registers and the top
+registers facing them should be clocked within 10 ps of each other
+(design review R8); the worst pair is 49.2 ps at the slow corner, 34.6 ps
+typical and 27.5 ps fast, and ``make clock-skew`` fails on it. Each set
+of registers spreads over 19 to 29 ps by itself, so aligning the mean
+arrivals does not bring the pairs within 10 ps. Three approaches (a
+10 ps bound on the top's tree, delay cells ahead of the lane clocks, an
+8 ps bound on the lane's tree) left it open (runs/top_closure.rst). The
+skew is paid for in hold cells: 3,277 on the top's side of the result bus
+that faces the lanes, of 24,215 at the top. Flat timing meets hold at
+every boundary, so the unit works at its clock with this skew.
+
+The top's layout flow read lane views written from parasitics without the
+vias' resistance, which the router's extraction leaves out. Sign-off and
+the hand-off read views written with it; the next top layout should read
+them too.
+
+5 Rebuilding
+============
+
+From a clean checkout, ``make signoff`` builds both levels from the RTL to
+GDS, runs the sign-off command on the lane and then on the top, builds and
+times the hand-off set and runs the project's own checks. It needs the
+sign-off command ``signoff``, OpenROAD-flow-scripts with the ASAP7
+platform in ``$FLOW_HOME``, OpenROAD and OpenSTA, Verilator and Python 3;
+tools/README.rst lists the synthesis, layout, simulation and equivalence
+tools and their versions. ``make ci`` is the test command.
