@@ -45,7 +45,10 @@ T17    top        routed margins 25 ps and 8 ps     GDS        +11.6 sign-off   
 
 Runs T9 to T12 repaired the routed database and buffered ports that the
 flow had left bare; they ended near -2 ps and are described in the top's
-record.
+record. Run T17's sign-off figures are those of its first whole run; with
+the lane views written from the parasitics with the vias' resistance the
+same layout reads setup +15.3 ps and hold +2.2 ps (signoff_top, section
+5).
 
 Run T13's 15,326 hold cells are the last count in the top's record. The
 table below gives the hold cells of the top runs from T13 on and of the

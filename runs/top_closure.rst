@@ -125,4 +125,8 @@ all: the spread comes back with legalizing and routing, which the bound at
 the tree step does not see. Worth about 4 ps of the 45 ps, it would have
 cost a new lane sign-off, new views and a new top, so run L8 was not kept.
 With three approaches well short of 10 ps, the item stays in
-signoff/pending with its best figure, 45.0 ps at the slow corner.
+signoff/pending with its best figure, 45.0 ps at the slow corner. These
+figures were taken on the flow's own parasitics, which leave the vias at
+zero ohms; on the hand-off parasitics the same layout of run T17 reads
+49.2 ps at the slow corner, 34.6 ps typical and 27.5 ps fast
+(runs/release.rst).
