@@ -80,18 +80,22 @@ did not exist yet; this run wrote it.
 2 Mutants that the unit's bench cannot reach
 ============================================
 
-The sign-off mutant run drives lane 0 through the unit's bench and passes
-both bars (all 29 of 30 caught, control 16 of 20), but five mutants survive
-it, each invisible at the unit's ports, since the top reads a lane's outputs
-only for beats it has in flight and never holds a lane through a reset:
+In the run above the mutant check drove lane 0 through the unit's bench
+alone and passed both bars (all 29 of 30 caught, control 16 of 20), but
+five mutants survived it (8, 93, 102, 103 and 104). Each is invisible at the
+unit's ports, since the top reads a lane's outputs only for beats it has in
+flight and never holds a lane through a reset. The lane's own bench is now
+an ``[[extra_bench]]`` of signoff/match_lane.toml and catches 8, 93, 102 and
+103 at the lane's ports. With both benches the check reads all 30 of 30 and
+control 19 of 20 (``--only design,bench,coverage,mutants``,
+runs/lane_mutants.rst), and one survivor is left, for the reason given below:
 
 .. code-block:: text
 
-   survivor 8 (all): rtl/match_lane.sv:79: u_banks.rst stuck at 0 in '~hold | rst'
-   survivor 93 (control): rtl/lane_banks.sv:105: u_banks.valid4_q stuck at 1
-   survivor 102 (control): rtl/lane_result.sv:32: reset value of valid8_q inverted
-   survivor 103 (control): rtl/lane_banks.sv:107: reset value of valid4_q inverted
    survivor 104 (control): rtl/lane_write.sv:50: reset value of push_en2_q inverted
+
+An extra bench does not count at a release (``--release``), where the
+unit's bench binds alone and the reading is again 29 of 30 and 16 of 20.
 
 The lane's contract (String-Match Unit Design Plan, section 4) now states
 what its ports show without a beat and across a reset under hold, and the

@@ -29,6 +29,17 @@ name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
 # ============================================================================
+# Benches
+# ============================================================================
+# The lane bench is built here without LANE_INTERNAL_CHECKS, because the
+# mutant check flattens the lane and the reset check's register names are gone.
+# make lane-unit defines it and keeps those reads.
+[[extra_bench]]
+top       = "tb_match_lane"
+files     = ["tests/lane/tb_match_lane.sv"]
+timescale = "1ns/1ps"
+
+# ============================================================================
 # Port budgets
 # ============================================================================
 # Lane side of the top's paths, as derived in the Lane Port Budgets, sections 4 and 6.

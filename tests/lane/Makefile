@@ -22,8 +22,10 @@ LANE_RTL := $(ROOT)/rtl/smu_pkg.sv       \
 MODELS   := $(ROOT)/sim/fakeram7_64x256.sv \
             $(ROOT)/sim/icg_cells.sv
 
+# The reset check reads lane registers by name, which only this build keeps
 BENCH     = verilator --binary --timing --assert -j $(THREADS) --timescale 1ns/1ps \
-              --x-assign unique --x-initial unique --top-module tb_match_lane
+              --x-assign unique --x-initial unique --top-module tb_match_lane \
+              +define+LANE_INTERNAL_CHECKS
 RUN_FLAGS = +verilator+seed+$(SEED) +verilator+rand+reset+2
 
 # The push enable mutant is not listed: a reset empties the write buffer, so

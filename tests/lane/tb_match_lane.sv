@@ -457,7 +457,10 @@ module tb_match_lane;
     end
   endtask
 
+  // The sign-off build flattens the lane, so these register names exist only
+  // in the Makefile's own build, which defines LANE_INTERNAL_CHECKS.
   task automatic check_reset_state();
+`ifdef LANE_INTERNAL_CHECKS
     if (dut.u_read.read_en2_q || dut.u_read.valid3_q || dut.u_banks.valid4_q
         || dut.u_classify.valid5_q || dut.u_scan.valid7_q || dut.u_result.valid8_q
         || dut.u_write.load_en2_q || dut.u_write.drain_en2_q) begin
@@ -465,6 +468,7 @@ module tb_match_lane;
       $display("FAIL reset left an enable or valid bit set");
     end
     checks++;
+`endif
   endtask
 
   // ==========================================================================
@@ -734,8 +738,10 @@ module tb_match_lane;
     $display("hold cycles: %0d, cancelled reads: %0d, cycles: %0d", count_hold_cycles, count_cancelled, t);
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "lane bench failed");
     end
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -61,7 +61,11 @@ top on run T17 (15,326 on run T13, `runs/README.rst`).
   build by the top's sign-off; integration notes in
   `doc/integration.rst`; the lane's own bench at its ports
   (`make lane-unit`, in CI), which kills four of the five lane mutants
-  that the unit's bench cannot reach (`runs/signoff_lane.rst`, section 2).
+  that the unit's bench cannot reach (8, 93, 102 and 103) and is counted
+  by the lane's sign-off mutant check, leaving mutant 104 the only
+  survivor (`runs/signoff_lane.rst`, section 2). A sign-off run with
+  `--release` counts the unit's bench alone (29 of 30 and 16 of 20, with
+  all five surviving).
 - Open: design review R8 as above. Three approaches, the last a skew
   bound on the lane's own tree (run L8, not kept), left it open, since
   each set of registers spreads over 19 to 29 ps by itself
