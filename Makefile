@@ -578,6 +578,57 @@ clock-skew: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 	if [ $$failed -eq 0 ]; then echo "SKEW PASS: $$sessions sessions"; \
 	else echo "SKEW FAIL: $$failed of $$sessions sessions"; exit 1; fi
 
+# ----------------------------------------------------------------------------
+# Hold cells, clock insertion and boundary clock paths of the top, mode func
+# ----------------------------------------------------------------------------
+# Each corner runs in a session of its own, two side by side. Point the
+# inputs at a kept layout with CENSUS_TOP_RESULTS, CENSUS_LANE_RESULTS, the
+# two SPEF files, CENSUS_SDC and CENSUS_LANE_VIEWS.
+.PHONY: hold-census
+
+CENSUS_DIR          ?= build/census
+CENSUS_STA          ?= sta
+CENSUS_THREADS      := 4
+CENSUS_SESSIONS     := 2
+CENSUS_CORNERS      ?= slow fast
+CENSUS_TOP_RESULTS  ?= $(FLAT_TOP_RESULTS)
+CENSUS_LANE_RESULTS ?= $(FLAT_LANE_RESULTS)
+CENSUS_TOP_SPEF     ?= $(FLAT_TOP_SPEF)
+CENSUS_LANE_SPEF    ?= $(FLAT_LANE_SPEF)
+CENSUS_SDC          ?= $(HANDOFF_DIR)/string_match_unit.func.sdc
+CENSUS_LANE_VIEWS   ?= $(HANDOFF_LANE)
+CENSUS_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+                       TOP_NETLIST=$(abspath $(CENSUS_TOP_RESULTS))/6_final.v \
+                       TOP_SPEF=$(abspath $(CENSUS_TOP_SPEF)) \
+                       LANE_NETLIST=$(abspath $(CENSUS_LANE_RESULTS))/6_final.v \
+                       LANE_SPEF=$(abspath $(CENSUS_LANE_SPEF)) \
+                       CENSUS_SDC=$(abspath $(CENSUS_SDC)) \
+                       LANE_SDC=$(abspath $(FLAT_SDC_DIR))/$(LANE).func.sdc
+
+hold-census: $(CENSUS_TOP_SPEF) $(CENSUS_LANE_SPEF) $(CENSUS_SDC)
+	@mkdir -p $(CENSUS_DIR)
+	@running=0; \
+	for corner in $(CENSUS_CORNERS); do \
+	  log=$(CENSUS_DIR)/census_$$corner.log; \
+	  rm -f $$log.rc; \
+	  ( $(CENSUS_INPUTS) REPORT_CORNER=$$corner \
+	    LANE_VIEW=$(abspath $(CENSUS_LANE_VIEWS))/$(LANE)_$$corner.lib \
+	      $(CENSUS_STA) -no_init -threads $(CENSUS_THREADS) -exit scripts/hold_census.tcl > $$log 2>&1; \
+	    echo $$? > $$log.rc ) & \
+	  running=$$((running + 1)); \
+	  if [ $$running -eq $(CENSUS_SESSIONS) ]; then wait; running=0; fi; \
+	done; \
+	wait; \
+	sessions=0; failed=0; \
+	for corner in $(CENSUS_CORNERS); do \
+	  log=$(CENSUS_DIR)/census_$$corner.log; \
+	  rc=$$(cat $$log.rc 2>/dev/null || echo 1); \
+	  $(call flat_verdict,CENSUS,$$log); \
+	  sessions=$$((sessions + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "CENSUS PASS: $$sessions sessions"; \
+	else echo "CENSUS FAIL: $$failed of $$sessions sessions"; exit 1; fi
+
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
