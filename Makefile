@@ -162,14 +162,14 @@ $(foreach stage,place cts grt final,$(foreach corner,slow typical fast,\
 # Views for the top's flow
 # ----------------------------------------------------------------------------
 # One Liberty view a corner, each from a session with that corner alone, on
-# the flow's own parasitics. The views for the top's sign-off and the
-# hand-off are written the same way from the hand-off parasitics
-# (flow/string_match_unit/top.mk).
+# the hand-off parasitics, which carry the vias' resistance. The top's
+# layout, its sign-off, flat timing and the hand-off all read this one set.
 # The constraints go without their driving cells, which the timing model
 # would count into every arc.
 LANE_VIEWS       := $(LANE_DIR)/views
 LANE_VIEW_SDC    := $(LANE_DIR)/$(LANE)_views.sdc
 LANE_FINAL       := $(LANE_RESULTS)/6_final
+LANE_VIA_SPEF    := build/handoff/$(LANE)/$(LANE).spef
 
 lane-views: $(LANE_VIEWS)/$(LANE).lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/$(LANE)_$(corner).lib)
 
@@ -177,10 +177,10 @@ $(LANE_VIEW_SDC): $(LANE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(LANE_VIEWS)/$(LANE)_%.lib: $(LANE_FINAL).gds $(LANE_VIEW_SDC) flow/common/write_timing_view.tcl \
+$(LANE_VIEWS)/$(LANE)_%.lib: $(LANE_VIA_SPEF) $(LANE_VIEW_SDC) flow/common/write_timing_view.tcl \
                              flow/common/read_corner.tcl
 	@mkdir -p $(@D)
-	STAGE_ODB=$(abspath $(LANE_FINAL).odb) STAGE_SPEF=$(abspath $(LANE_FINAL).spef) \
+	STAGE_ODB=$(abspath $(LANE_FINAL).odb) STAGE_SPEF=$(abspath $(LANE_VIA_SPEF)) \
 	VIEW_SDC=$(abspath $(LANE_VIEW_SDC)) VIEW_LIBRARY=$(LANE)_$* VIEW_CELL=$(LANE) \
 	LIB_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) REPORT_CORNER=$* \
 	  $(call pnr_script,flow/common/write_timing_view.tcl) > $(@:.lib=.log) 2>&1 \

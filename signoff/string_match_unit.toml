@@ -33,11 +33,12 @@ name = "match_lane"
 lef  = "build/match_lane/views/match_lane.lef"
 gds  = "build/match_lane/results/asap7/match_lane/base/6_final.gds"
 
-# Timing views from the lane's parasitics with the vias' resistance
+# Timing views from the lane's parasitics with the vias' resistance, the
+# set that the top's layout reads
 [macro.lib]
-slow    = "build/handoff/match_lane/match_lane_slow.lib"
-typical = "build/handoff/match_lane/match_lane_typical.lib"
-fast    = "build/handoff/match_lane/match_lane_fast.lib"
+slow    = "build/match_lane/views/match_lane_slow.lib"
+typical = "build/match_lane/views/match_lane_typical.lib"
+fast    = "build/match_lane/views/match_lane_fast.lib"
 
 # The committed hand-off views ('make views'): the lane's abstract and
 # timing views, and the top's north pin order, against the ones just built.
@@ -47,7 +48,7 @@ built     = "build/match_lane/views/*.lef"
 
 [[rebuilt]]
 committed = "views/match_lane/*.lib"
-built     = "build/handoff/match_lane/*.lib"
+built     = "build/match_lane/views/*.lib"
 
 [[rebuilt]]
 committed = "views/string_match_unit/north_pin_order.txt"

@@ -14,10 +14,8 @@ TOP_NETLIST      := $(TOP_DIR)/synth/$(TOP).v
 TOP_RESULTS      := $(TOP_DIR)/results/asap7/$(TOP)/base
 TOP_STAMPS       := $(TOP_DIR)/stamps
 
-# The lanes stand in the top as hardened macros. The top's flow reads the
-# views written from the lane flow's own parasitics, without the vias'
-# resistance, which run T17 was laid out against; the top's sign-off and
-# the hand-off read those written from the hand-off parasitics.
+# The lanes stand in the top as hardened macros, with the views that the
+# top's sign-off, flat timing and the hand-off read too.
 LANE_VIEWS       := build/match_lane/views
 TOP_MACRO_LEFS   := $(LANE_VIEWS)/match_lane.lef
 TOP_MACRO_LIBS   := $(LANE_VIEWS)/match_lane_slow.lib
@@ -281,17 +279,12 @@ $(HANDOFF_LANE)/match_lane.spef: $(LANE_FINAL_BASE).gds flow/common/write_handof
 	  openroad -no_splash -no_init -threads 4 -exit flow/common/write_handoff_spef.tcl > $(@:.spef=.spef.log) 2>&1 \
 	  || (tail -20 $(@:.spef=.spef.log); exit 1)
 
-# The lane's timing views from the hand-off parasitics, one corner a session
+# The hand-off's copies of the lane's timing views
 lane-handoff-views: $(HANDOFF_LANE_LIBS)
 
-$(HANDOFF_LANE)/match_lane_%.lib: $(HANDOFF_LANE)/match_lane.spef $(LANE_VIEW_SDC) \
-                                  flow/common/write_timing_view.tcl flow/common/read_corner.tcl
-	STAGE_ODB=$(abspath $(LANE_FINAL_BASE).odb) STAGE_SPEF=$(abspath $<) \
-	VIEW_SDC=$(abspath $(LANE_VIEW_SDC)) VIEW_LIBRARY=match_lane_$* VIEW_CELL=match_lane \
-	LIB_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) REPORT_CORNER=$* \
-	  $(call pnr_script,flow/common/write_timing_view.tcl) > $(@:.lib=.log) 2>&1 \
-	  || (tail -20 $(@:.lib=.log); exit 1)
-	sed -i '1{/generated-by: /d}' $@
+$(HANDOFF_LANE)/match_lane_%.lib: $(LANE_VIEWS)/match_lane_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
 
 # One file a mode, the reference registers picked with all corners loaded
 $(HANDOFF_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_LANE_LIBS) \
