@@ -14,6 +14,12 @@ set port_offset  [expr {[info exists ::env(SCAN_PORT_OFFSET)] ? $::env(SCAN_PORT
 set clock_port   [expr {[info exists ::env(SCAN_CLOCK_PORT)] ? $::env(SCAN_CLOCK_PORT) : ""}]
 set ::no_tail    [expr {[info exists ::env(SCAN_NO_TAIL)] ? $::env(SCAN_NO_TAIL) : ""}]
 
+# A level whose clock is split into branches: SCAN_BRANCH_PROC names a proc
+# that gives the branch of a register from its name, and SCAN_BRANCH_ORDER
+# lists the branches in the order the chains take them. Unset, the chains
+# follow stripes of the die alone.
+set branch_proc  [expr {[info exists ::env(SCAN_BRANCH_PROC)] ? $::env(SCAN_BRANCH_PROC) : ""}]
+
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
@@ -204,6 +210,33 @@ proc nearest_tail {block flops port_name} {
   return $best
 }
 
+proc has_free_clock {flops} {
+  foreach flop $flops {
+    if {![is_gated [lindex $flop 2]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Connects the registers from the input port to the output port, in order
+proc stitch_chain {block port order} {
+  set net [chain_source $block scan_in\[$port\]]
+  foreach flop $order {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$inst getName]_scan]
+      $output connect $net
+    }
+  }
+  chain_sink $block scan_out\[$port\] $net
+
+  utl::info FLW 921 "Scan chain $port: [llength $order] registers, ending on [[lindex $order end 2] getName]."
+}
+
 # ----------------------------------------------------------------------------
 # Registers by location
 # ----------------------------------------------------------------------------
@@ -226,65 +259,143 @@ if {$length > $max_length} {
 }
 
 # ----------------------------------------------------------------------------
-# Chain ends
+# Chains by stripe
 # ----------------------------------------------------------------------------
 # The output budget of scan_out leaves little time after the clock, so each
 # chain ends on the register whose output net reaches its port over the
 # least wire. These are taken first, from all registers.
-set tails {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set index [nearest_tail $block $flops scan_out\[[expr {$port_offset + $chain}]\]]
-  lappend tails [lindex $flops $index]
-  set flops [lreplace $flops $index $index]
+#
+# Each chain then takes a stripe of the die from west to east. It starts on
+# the register of its stripe nearest to its input port, runs north through
+# the west half of the stripe and back south through the east half, and
+# ends on its tail. SDFH has only QN, so every register inverts the shifted
+# data. A chain does not start behind a clock gate: the input's hold then
+# needs more delay than its setup budget leaves at the slow corner.
+if {$branch_proc eq ""} {
+  set tails {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set index [nearest_tail $block $flops scan_out\[[expr {$port_offset + $chain}]\]]
+    lappend tails [lindex $flops $index]
+    set flops [lreplace $flops $index $index]
+  }
+
+  set flops        [lsort -integer -index 0 $flops]
+  set stripe_size  [expr {([llength $flops] + $chains - 1) / $chains}]
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port   [expr {$port_offset + $chain}]
+    set stripe [lrange $flops [expr {$chain * $stripe_size}] [expr {($chain + 1) * $stripe_size - 1}]]
+    set middle [lindex $stripe [expr {[llength $stripe] / 2}] 0]
+    set north_bound {}
+    set south_bound {}
+    foreach flop $stripe {
+      if {[lindex $flop 0] < $middle} {
+        lappend north_bound $flop
+      } else {
+        lappend south_bound $flop
+      }
+    }
+    set order [concat \
+      [lsort -integer -increasing -index 1 $north_bound] \
+      [lsort -integer -decreasing -index 1 $south_bound]]
+
+    set first [nearest_flop $block $order scan_in\[$port\]]
+    set order [concat [list [lindex $order $first]] [lreplace $order $first $first] \
+      [list [lindex $tails $chain]]]
+    stitch_chain $block $port $order
+  }
 }
 
 # ----------------------------------------------------------------------------
-# Chains
+# Chains by clock branch
 # ----------------------------------------------------------------------------
-# Each chain takes a stripe of the die from west to east. It starts on the
-# register of its stripe nearest to its input port, runs north through the
-# west half of the stripe and back south through the east half, and ends on
-# its tail. SDFH has only QN, so every register inverts the shifted data.
-# A chain does not start behind a clock gate: the input's hold then needs
-# more delay than its setup budget leaves at the slow corner.
-set flops        [lsort -integer -index 0 $flops]
-set stripe_size  [expr {([llength $flops] + $chains - 1) / $chains}]
-
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set port   [expr {$port_offset + $chain}]
-  set stripe [lrange $flops [expr {$chain * $stripe_size}] [expr {($chain + 1) * $stripe_size - 1}]]
-  set middle [lindex $stripe [expr {[llength $stripe] / 2}] 0]
-  set north_bound {}
-  set south_bound {}
-  foreach flop $stripe {
-    if {[lindex $flop 0] < $middle} {
-      lappend north_bound $flop
-    } else {
-      lappend south_bound $flop
+# The registers of one branch follow each other in a single run, sorted by
+# x and turned to start at the end nearer to where the previous branch
+# stopped. The runs, in branch order, are cut into chains of equal length,
+# so that a chain changes branch only where a run ends. Within a chain each
+# branch's piece is laid as a stripe is above, north through its first half
+# and south through the second. The tail is taken from the last piece and
+# the head from the first, so neither adds a change of branch.
+if {$branch_proc ne ""} {
+  set branch_order $::env(SCAN_BRANCH_ORDER)
+  set members      [dict create]
+  foreach flop $flops {
+    set branch [$branch_proc [[lindex $flop 2] getName]]
+    if {$branch ni $branch_order} {
+      utl::error FLW 922 "Scan register [[lindex $flop 2] getName] is on branch $branch, which SCAN_BRANCH_ORDER does not list."
     }
+    dict lappend members $branch [concat $flop [list $branch]]
   }
-  set order [concat \
-    [lsort -integer -increasing -index 1 $north_bound] \
-    [lsort -integer -decreasing -index 1 $south_bound]]
 
-  set first [nearest_flop $block $order scan_in\[$port\]]
-  set order [concat [list [lindex $order $first]] [lreplace $order $first $first] \
-    [list [lindex $tails $chain]]]
-
-  set net [chain_source $block scan_in\[$port\]]
-  foreach flop $order {
-    set inst [lindex $flop 2]
-    [$inst findITerm SI] connect $net
-    set output [$inst findITerm QN]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block [$inst getName]_scan]
-      $output connect $net
+  set sequence {}
+  foreach branch $branch_order {
+    if {![dict exists $members $branch]} {
+      continue
     }
+    set run [lsort -integer -index 0 [dict get $members $branch]]
+    if {$sequence ne {}} {
+      set end_x [lindex $sequence end 0]
+      if {abs([lindex $run end 0] - $end_x) < abs([lindex $run 0 0] - $end_x)} {
+        set run [lreverse $run]
+      }
+    }
+    lappend sequence {*}$run
   }
-  chain_sink $block scan_out\[$port\] $net
 
-  utl::info FLW 921 "Scan chain $port: [llength $order] registers, ending on [[lindex $tails $chain 2] getName]."
+  # Chains are cut in pairs of registers, so that none inverts from end to
+  # end while the total is even, and the last takes what is left.
+  set pairs [expr {[llength $sequence] / 2}]
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port   [expr {$port_offset + $chain}]
+    set size   [expr {2 * ($pairs / $chains + ($chain < $pairs % $chains))}]
+    if {$chain == $chains - 1} {
+      set size [expr {[llength $sequence] - $start}]
+    }
+    set pieces {}
+    set piece  {}
+    foreach flop [lrange $sequence $start [expr {$start + $size - 1}]] {
+      if {$piece ne {} && [lindex $flop 3] ne [lindex $piece end 3]} {
+        lappend pieces $piece
+        set piece {}
+      }
+      lappend piece $flop
+    }
+    lappend pieces $piece
+    incr start $size
+
+    # A chain whose first piece is all behind clock gates runs the other way
+    if {![has_free_clock [lindex $pieces 0]] && [has_free_clock [lindex $pieces end]]} {
+      set pieces [lreverse [lmap piece $pieces {lreverse $piece}]]
+    }
+
+    set order {}
+    foreach piece $pieces {
+      set half [expr {[llength $piece] / 2}]
+      lappend order {*}[lsort -integer -increasing -index 1 [lrange $piece 0 [expr {$half - 1}]]] \
+                    {*}[lsort -integer -decreasing -index 1 [lrange $piece $half end]]
+    }
+
+    # Tail from the last piece, head from what is left of the first
+    set last_start [expr {[llength $order] - [llength [lindex $pieces end]]}]
+    set tail       [expr {$last_start + [nearest_tail $block [lrange $order $last_start end] scan_out\[$port\]]}]
+    set tail_flop  [lindex $order $tail]
+    if {![may_end_chain [lindex $tail_flop 2]]} {
+      utl::error FLW 923 "Scan chain $port: no register of its last branch, [lindex $tail_flop 3], may end it."
+    }
+    set order      [lreplace $order $tail $tail]
+
+    set head_count [expr {min([llength [lindex $pieces 0]], [llength $order])}]
+    if {$head_count > 0} {
+      set head  [nearest_flop $block [lrange $order 0 [expr {$head_count - 1}]] scan_in\[$port\]]
+      set order [concat [list [lindex $order $head]] [lreplace $order $head $head]]
+    }
+    lappend order $tail_flop
+    if {[is_gated [lindex $order 0 2]]} {
+      utl::warn FLW 924 "Scan chain $port starts behind a clock gate, on [[lindex $order 0 2] getName]."
+    }
+    stitch_chain $block $port $order
+  }
 }
 
 global_connect
