@@ -162,6 +162,26 @@ dict for {clock registers} $sinks {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Insertion by branch of the top's distribution
+# ----------------------------------------------------------------------------
+if {$level eq "top"} {
+  source [file join [file dirname [info script]] .. flow string_match_unit clock_groups.tcl]
+  set branches [dict create]
+  dict for {name entry} [dict get $sinks core_clk] {
+    lassign $entry lane time
+    if {$lane eq ""} {
+      dict lappend branches [clock_branch $name] $time
+    } else {
+      dict lappend branches $lane $time
+    }
+  }
+  puts "Insertion by branch ($corner), ps: mean (min max) count"
+  foreach branch [lsort -dictionary [dict keys $branches]] {
+    puts [format "  %-18s %s" $branch [spread [dict get $branches $branch]]]
+  }
+}
+
 # ============================================================================
 # Registers on port paths
 # ============================================================================

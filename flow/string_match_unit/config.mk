@@ -105,17 +105,40 @@ export POST_GLOBAL_PLACE_TCL     = $(TOP_FLOW_DIR)/scan_chains.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The tree builder spends skew on timing unless -max_skew bounds it. The
-# lanes' views carry their own tree, which the builder adds to their clock
-# pins; 10 ps keeps the top registers that face a lane within the budgets'
-# skew term of the lane's own. A gate with 256 registers behind it is
-# clocked 100 to 130 ps ahead of them, which load_valid, the enable of the
-# load slices' gates, can hardly afford; the tree may size the gates and
-# copy them nearer their registers.
+# core_clk is distributed by a fixed trunk of three levels along the foot
+# of the south band to a tap under each lane's clock pin; each tap drives
+# its lane and two riser drivers, whose risers on M7 feed the lane's strip
+# slice (free and gated registers apart) and the south band registers that
+# face the lane. A centre branch from the root takes the queue, sequencer,
+# class table and the strip's centre registers. The tree builder grows only
+# the local trees below the branch heads and behind the strip's gates.
+export PRE_CTS_TCL               = $(TOP_FLOW_DIR)/clock_distribution.tcl
+export CLOCK_ROOT_CELL           = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_CELL          = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_CELL            = BUFx16f_ASAP7_75t_L
+export CLOCK_DRIVER_CELL         = BUFx16f_ASAP7_75t_L
+export CLOCK_HEAD_CELL           = BUFx8_ASAP7_75t_L
+export CLOCK_TRUNK_HEIGHT        = 6.0
+export CLOCK_TAP_DEPTH           = 3.0
+export CLOCK_TRUNK_SPAN          = 125.0
+
+# Balance cells ahead of each branch head bring its registers to its lane's
+# boundary registers (tap plus the lane's own tree); branches of the centre
+# aim at the lanes' mean. The lane's view gives its latest register
+# (max_clock_tree_path); its 707 boundary registers come 17 ps earlier on
+# run L7 (make clock-skew, slow). CLOCK_CHAIN_STEP is the first guess of a
+# balance cell's delay, measured after each round.
+export CLOCK_LANE_LEAD           = 17.0
+export CLOCK_CHAIN_CELL          = BUFx4_ASAP7_75t_L
+export CLOCK_CHAIN_STEP          = 15.0
+export CLOCK_CHAIN_MAX           = 24
+export CLOCK_BALANCE_ROUNDS      = 4
+export CLOCK_TRIM_CELLS          = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+                                   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+
 export CTS_ARGS                  = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-                                   -max_skew 10 -clone_clock_gates
+                                   -max_skew 10
 export SKIP_CTS_REPAIR_TIMING    = 1
-export PRE_CTS_TCL               = $(TOP_FLOW_DIR)/estimates.tcl
 
 # A small hold margin, since global routing and the routed repair check hold
 # again; setup keeps 15 ps for what extraction adds to the global routes.
@@ -130,7 +153,6 @@ export PORT_BUFFER_CELL          = BUFx4_ASAP7_75t_L
 export SKIP_INCREMENTAL_REPAIR   = 1
 export PRE_GLOBAL_ROUTE_TCL      = $(TOP_FLOW_DIR)/estimates.tcl
 export POST_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/post_grt.tcl
-export LANE_CLOCK_DELAY_CELL     = BUFx4_ASAP7_75t_L
 export POST_DETAIL_ROUTE_TCL     = $(TOP_FLOW_DIR)/post_route.tcl
 # Sign-off of run T16 read the class table path to lane 0 19 ps slower and
 # lane 6's result into the strip 2 ps shorter than the routed repair did

@@ -71,6 +71,15 @@ set_net_routing -layers M6-M7 $enable_nets
 utl::info FLW 972 "load_valid: [llength $enable_nets] nets kept to M6 and M7."
 
 # ----------------------------------------------------------------------------
+# Branch heads against the lanes
+# ----------------------------------------------------------------------------
+source [file join [file dirname [file normalize [info script]]] clock_heads.tcl]
+balance_heads placement
+if {$::env(CTS_SNAPSHOTS)} {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Every input port and every link of a chain needs hold cells against the

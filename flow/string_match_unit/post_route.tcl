@@ -11,6 +11,23 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
+# ----------------------------------------------------------------------------
+# Branch heads against the lanes, on the extracted routes
+# ----------------------------------------------------------------------------
+# The routed trunk, risers and local trees come 15 to 40 ps later than the
+# global routes foretold, the gated trees the most, so the balance cells are
+# set once more on the extraction, and their nets routed again.
+source [file join [file dirname [file normalize [info script]]] clock_heads.tcl]
+balance_heads routed
+
+# The port budgets count from the register now at the mean arrival
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
 # As before the route, hold cells go only where hold is missed. Rounds are
 # made for any gain, since the ends that miss do so by a few ps at most.
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \

@@ -24,10 +24,13 @@ TOP_LANE_GDS     := build/match_lane/results/asap7/match_lane/base/6_final.gds
 
 TOP_FLOORPLAN_HOOKS := flow/$(TOP)/lanes.tcl flow/$(TOP)/regions.tcl flow/$(TOP)/pdn.tcl \
                        flow/$(TOP)/pins.tcl flow/common/scan_swap.tcl
-TOP_PLACE_HOOKS     := flow/$(TOP)/estimates.tcl flow/$(TOP)/scan_chains.tcl flow/common/scan_stitch.tcl
-TOP_CTS_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/post_cts.tcl
-TOP_GRT_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/post_grt.tcl flow/$(TOP)/lane_clocks.tcl
-TOP_ROUTE_HOOKS     := flow/$(TOP)/post_route.tcl
+TOP_PLACE_HOOKS     := flow/$(TOP)/estimates.tcl flow/$(TOP)/scan_chains.tcl flow/common/scan_stitch.tcl \
+                       flow/$(TOP)/clock_groups.tcl
+TOP_CTS_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/clock_distribution.tcl flow/$(TOP)/clock_groups.tcl \
+                       flow/$(TOP)/post_cts.tcl flow/$(TOP)/clock_heads.tcl flow/$(TOP)/lane_clocks.tcl
+TOP_GRT_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/post_grt.tcl flow/$(TOP)/clock_heads.tcl \
+                       flow/$(TOP)/lane_clocks.tcl
+TOP_ROUTE_HOOKS     := flow/$(TOP)/post_route.tcl flow/$(TOP)/clock_heads.tcl flow/$(TOP)/lane_clocks.tcl
 
 # The top's layout runs are pinned to six threads, so that a run repeats
 # exactly; run T17 was made so.
