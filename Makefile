@@ -675,7 +675,8 @@ signoff-scripts:
 # ----------------------------------------------------------------------------
 # Scaled copies of the layout pictures, committed under doc/images; they need
 # ImageMagick's convert.
-images: lane-final-image top-final-image
+images: lane-final-image top-final-image top-clock-image
 	@mkdir -p doc/images
 	convert $(LANE_DIR)/$(LANE)_final.png -resize 480x doc/images/match_lane.png
 	convert build/string_match_unit/string_match_unit_final.png -resize 1600x doc/images/string_match_unit.png
+	convert build/string_match_unit/string_match_unit_clock.png -resize 1600x doc/images/string_match_unit_clock.png

@@ -42,7 +42,7 @@ top_flow          = $(call pnr_flow,$(TOP_CONFIG),$(TOP_DIR),SDC_FILE=$(abspath 
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-pin-order \
         top-power-sources top-timing top-timing-cts top-timing-grt top-timing-final top-image \
-        top-final-image clean-top
+        top-final-image top-clock-image clean-top
 
 top: top-gds
 
@@ -184,6 +184,7 @@ $(foreach stage,place cts grt final,$(foreach corner,slow typical fast,\
 # 0.2 um a pixel: 4,960 pixels across the die, every cell drawn
 top-image:       $(TOP_DIR)/$(TOP)_place.png
 top-final-image: $(TOP_DIR)/$(TOP)_final.png
+top-clock-image: $(TOP_DIR)/$(TOP)_clock.png
 
 $(TOP_DIR)/$(TOP)_place.def: $(TOP_RESULTS)/3_place.odb flow/common/write_def.tcl
 	STAGE_ODB=$(abspath $<) DEF_OUT=$(abspath $@) \
@@ -198,6 +199,15 @@ $(TOP_DIR)/$(TOP)_%.png: $(TOP_DIR)/$(TOP)_%.def flow/$(TOP)/save_image.tcl
 	IMAGE_RESOLUTION=0.2 \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/$(TOP)/save_image.tcl \
 	  > $(@:.png=.png.log) 2>&1
+
+# The clock distribution over the lane outlines. The viewer draws highlights
+# one pixel wide, and they fade when a finer picture is scaled down, so this
+# one is made at the documents' 1,600 pixels (0.62 um a pixel).
+$(TOP_DIR)/$(TOP)_clock.png: $(TOP_DIR)/$(TOP)_final.def flow/$(TOP)/save_clock_image.tcl
+	DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	LANE_LEF=$(abspath $(TOP_MACRO_LEFS)) IMAGE_RESOLUTION=0.62 \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/$(TOP)/save_clock_image.tcl \
+	  > $(@:.png=.png.log) 2>&1 || (tail -20 $(@:.png=.png.log); exit 1)
 
 # ----------------------------------------------------------------------------
 # Cleaning
