@@ -245,3 +245,75 @@ the RTL as stated.
      - The load register takes every edge, with no clock gate, as the
        lanes' write registers already do.
      - top sign-off slack, run T17
+
+4 Release 1.1 review
+====================
+
+The clock distribution of release 1.1 (doc/plan.rst section 9) was reviewed
+against the requirements and the plan before the first script, by working
+cases through it. The table below lists the findings. K2 and K4 were
+rejected with the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - With the top registers about 360 ps earlier than on run T17, a core
+       tree still balanced to release 1.0 clocks the unit ahead of its
+       neighbours, so ``result_data`` and ``match_index`` change earlier
+       and take that from the neighbours' hold margin.
+     - serious
+     - The latency is an interface change. The hand-off timing views carry
+       the new insertion at the clock pin, and the integration notes give
+       it beside release 1.0's. Port budgets stay referenced to the mean
+       register arrival.
+     - ``make handoff-sta`` on the release build; doc/integration.rst
+       section 4 (both releases, three corners)
+   * - K2
+     - Halving the hold cells was said to raise the top's SLVT share from
+       22.1% to 28.1%.
+     - rejected
+     - No fix: the share was 6.1% on run T17, and fewer hold cells move it
+       by under two points. It is measured on every layout.
+     - ``check_vt_share.py`` in ``make signoff`` (run T23)
+   * - K3
+     - Assigned to the nearest tap, a queue pointer and its successor
+       12 um apart meet only at the root, with about 47 ps of setup and
+       26 ps of hold pessimism, and the strip's centre registers reach no
+       tap.
+     - moderate
+     - A centre branch from the root clocks the queue, sequencer, class
+       table and synchronizers, and through a riser over the centre
+       channel the strip's centre registers. Registers join a branch by
+       module and slice.
+     - ``make clock-skew`` by branch (centre 494.4 ps, 492.5 to 496.7, run
+       T23); top sign-off slack
+   * - K4
+     - A scan step from a ring register to a core register would be
+       untimed in mode ``shift``.
+     - rejected
+     - No fix: the ring domain has its own chain (port 48) and no chain
+       mixes the clocks, as before.
+     - the top's scan-chain log (FLW 927), ``make scan-top``
+   * - K5
+     - About 170 um of M7 gives the riser 15 to 35 ps, far from the lane's
+       268 ps, and a strip tree spans 60 um at most.
+     - minor
+     - Balance cells ahead of each head make up the rest, counted in the
+       top's cells; never at a leaf.
+     - ``make clock-skew`` by branch; balance-cell counts in the route log
+       (FLW 957, run T23)
+   * - K6
+     - A scan step from slice 3 to slice 4 meets at the root, with about
+       26 ps of hold pessimism at the fast corner.
+     - minor
+     - Each core chain runs through one branch, and in a strip slice
+       through one result-queue entry, before the next; 10 changes of
+       branch in 23 chains.
+     - shift-mode hold of the top's sign-off, ``make scan-top`` (run T23)

@@ -51,11 +51,10 @@ timing model would count into every arc. The timing model leaves out the
 exceptions that name ``-through`` or ``-to`` points. In the top's
 constraints those are the crossings into the synchronizers and the class
 table, which start and end inside the unit; the reset exceptions name only
-their ports and stay in the model. The lane's views in the set are written
-from its hand-off parasitics, and the top's sign-off reads the same views;
-the top's layout flow read views written from the flow's own parasitics,
-without the vias' resistance. Figures that rest on the SRAMs' typical-only view with its 10% derate are
-estimates (doc/plan.rst, section 9).
+their ports and stay in the model. The lane's views are written once, from
+its hand-off parasitics, and the top's layout, its sign-off, flat timing
+and this set all read them. Figures that rest on the SRAMs' typical-only
+view with its 10% derate are estimates (doc/plan.rst, section 9).
 
 The set was checked as follows.
 
@@ -86,22 +85,33 @@ south edge. ``north_pin_order.txt`` gives every north pin's place.
 
 ``core_clk`` (0.937 ns) and ``ring_clk`` (10 ns) are asynchronous; the unit
 synchronizes everything that crosses between them (doc/crossings.rst).
-Each enters on the south edge through the unit's own tree. The insertion
-delay from the pin to the registers, from ``make clock-skew`` on run T17
-with the hand-off parasitics:
+Each enters on the south edge through the unit's own distribution
+(doc/plan.rst section 9). The unit's clock latency is part of its
+interface: release 1.1 clocks its registers about 360 ps earlier than
+release 1.0 at the slow corner, so the core's tree must be balanced to the
+new figures. The table below gives the insertion delay from the pin to the
+registers, midway between the early and late arrivals, from
+``make clock-skew`` with the hand-off parasitics (release 1.0 on run T17,
+release 1.1 on run T23).
 
-==============  ============================  ==========  ==========  ==========
-Clock           Sinks                         Slow (ps)   Typ. (ps)   Fast (ps)
-==============  ============================  ==========  ==========  ==========
-``core_clk``    top registers, mean           856.6       646.4       524.6
-``core_clk``    lane registers, mean          845.6       638.0       518.3
-``ring_clk``    registers, mean               350.3       264.0       213.7
-==============  ============================  ==========  ==========  ==========
+==============  =====================  =======  ==========  ==========  ==========
+Clock           Sinks                  Release  Slow (ps)   Typ. (ps)   Fast (ps)
+==============  =====================  =======  ==========  ==========  ==========
+``core_clk``    top registers, mean    1.0      856.6       646.4       524.6
+``core_clk``    top registers, mean    1.1      489.0       376.7       311.9
+``core_clk``    lane registers, mean   1.0      845.6       638.0       518.3
+``core_clk``    lane registers, mean   1.1      494.9       383.1       319.4
+``ring_clk``    registers, mean        1.0      350.3       264.0       213.7
+``ring_clk``    registers, mean        1.1      277.7       214.7       177.7
+==============  =====================  =======  ==========  ==========  ==========
 
-The port budgets of the constraints count from the mean arrival at the
-top's own registers, so the core's registers that face the unit's ports
-should be clocked in line with that mean. The registers on port paths stand
-within 14.6 ps of it at every corner.
+The hand-off timing views (``string_match_unit_CORNER.lib``) carry the
+insertion at the ``core_clk`` pin as its clock-tree arcs. The port budgets
+of the constraints count from the mean arrival at the top's own registers,
+so the core's registers that face the unit's ports should be clocked in
+line with that mean. On run T23 the registers on port paths stand within
+26.3 ps of it at every corner (14.6 ps on run T17), against the limit of
+30 ps.
 
 5 Budgets at the ports
 ======================

@@ -222,24 +222,31 @@ bits or byte states, whichever the beat's kind needs.
 
 The table below compares the estimate with the synthesized and routed
 counts (standard cells, without taps, fill and decap; synthesized counts
-as the sign-off command's size check reads them, run T17).
+as the sign-off command's size check reads them) of release 1.1 (lane run
+L7, top run T23), with release 1.0's top (run T17) beside them. The top's
+synthesis reads the lane's timing views, which since release 1.1 carry the
+vias' resistance; it maps the top to 21,915 cells against 24,075.
 
-=====================  ==========  ============  ==============
-Level                  Estimate    Synthesized   Routed
-=====================  ==========  ============  ==============
-``match_lane``         24,000      12,291        16,652
-``string_match_unit``  18,000      24,075        56,706
-Unit, all levels       210,000     122,403       189,922
-=====================  ==========  ============  ==============
+=============================  ==========  ============  ==============
+Level                          Estimate    Synthesized   Routed
+=============================  ==========  ============  ==============
+``match_lane``                 24,000      12,291        16,652
+``string_match_unit``          18,000      21,915        41,391
+``string_match_unit``, 1.0     18,000      24,075        56,706
+Unit, all levels               210,000     120,243       174,607
+Unit, all levels, 1.0          210,000     122,403       189,922
+=============================  ==========  ============  ==============
 
 A lane holds 2,792 registers, of which 2,560 sit in ten 256-bit stages
 (two write registers, two buffer slots and the edge-4 to edge-9 payloads)
 and 136 in the class table copy. The top holds 11,128 registers, of which
 8,192 are the result queue and 2,048 the load register. With taps, the unit
-places 210,780 standard-cell instances and 32 SRAMs (lane run L7, top run
-T17). Most of the top's growth from synthesis to routing is hold cells on
-the bus bits and scan links (15,326 of them in run T13), which the
-requirements' estimate counted in the top.
+places 195,465 standard-cell instances and 32 SRAMs (lane run L7, top run
+T23), against 210,780 in release 1.0 (top run T17) and the requirements'
+estimate of about 210,000; no cell was added to reach the estimate. Most of
+the top's growth from synthesis to routing is hold cells on the port paths,
+bus bits and scan links: 9,169 on run T23 against 24,215 on run T17
+(runs/top_clock.rst), which the requirements' estimate counted in the top.
 
 8 Floorplan
 ===========
@@ -308,21 +315,97 @@ tree's leaves, the macros took 2,864 hold buffers and still missed hold by
 1.5 ps. Clocked early, they took none, and the macro inputs keep more than
 120 ps of setup slack.
 
-The top's tree is built with a 10 ps skew bound from the lanes' clock-tree
-delay in their Liberty views, with the clock gates of the load and result
-slices copied so that each slice enables its own gate. On run T17 its
-insertion to the top's registers is 856.6 ps at the slow corner and 524.6 ps
-at the fast one, on average (make clock-skew, with the hand-off
-parasitics). Port registers stand within 14.6 ps of the mean arrival at
-every corner, against the limit of 30 ps. The plan asks for
-a lane's boundary registers and the top registers that face them to be
-within 10 ps. On run T13 the mean offset of a lane's facing registers was
-up to 14.4 ps at the slow corner and 21.3 ps at the fast one, and on run
-T16 and again on run T17 the worst single pair is 45.0 ps at the slow
-corner and 26.3 ps at the fast one on the flow's own parasitics, and
-49.2 ps and 27.5 ps with the vias' resistance, so this stays open
-(runs/top_closure.rst). Flat timing across the hierarchy meets hold at
-every boundary in both modes.
+9.1 Top distribution
+--------------------
+
+From release 1.1 the top's ``core_clk`` is distributed by a fixed
+structure built from the floorplan, and the tree builder grows only the
+local trees at its ends. Every part is placed by a script that finds the
+lanes, their clock pins, the strip slices and the registers by query
+(flow/string_match_unit/clock_distribution.tcl). The parts are listed in
+the table below.
+
+============  ========================================  ================================================
+Part          Placement                                 Drives
+============  ========================================  ================================================
+Root          ``BUFx16f`` at the ``core_clk`` pin,      the south trunk and the centre branch
+              6 um above the core's south edge
+Trunk         three levels of ``BUFx16f`` along the     eight lane taps at equal delay
+              foot of the south band, each at the
+              midpoint of the two it drives; a
+              repeater halves each of the root's two
+              241 um edges
+Lane tap      ``BUFx16f`` 3 um under the lane's         the lane's clock pin and two riser drivers
+              clock pin
+Riser         ``BUFx16f`` beside the tap, on M7         the strip slice's free registers (through a
+              straight over the lane                    strip driver) and the lane's south branch;
+                                                        a second riser the slice's gated registers
+Strip head    in the slice, balance cells first         256 load register bits and 4 read-select
+                                                        copies; or the slice's 4 result-queue gates
+                                                        (each over its own 256 registers)
+South branch  south band, balance cells first           first-match tracker and carry (tap 7 only)
+Centre        from the root, balance cells first        queue, sequencer, class table, synchronizers,
+                                                        and through a riser over the channel between
+                                                        lanes 3 and 4 the strip's centre registers
+============  ========================================  ================================================
+
+Registers join a branch by module and slice (clock_groups.tcl), never by
+the nearest tap. The ring clock keeps its own tree at the west end and its
+own scan chain, and each top core chain runs through one branch, and in a
+strip slice through one result-queue entry, before the next, so that a
+chain changes branch only at the end of a run (10 changes in 23 chains).
+
+Each branch head aims at the arrival of the lane registers it faces: the
+lane pin's arrival plus the lane's own tree, which the lane's view gives as
+its latest register (``max_clock_tree_path``, 282 to 287 ps at the slow
+corner) less 17 ps, the lead of the lane's 707 boundary registers on run L7.
+Branches of the centre aim at the mean of the eight lanes. Balance cells
+(``BUFx4``, 20 to 26 ps each at the slow corner) go in ahead of the head,
+never at a leaf, and the last of them takes the size that brings the branch
+nearest its aim. They are set three times: on the placement estimates after
+the tree, on the global routes, and on the extracted detailed routes, where
+the changed nets are routed again. Extraction put the trunk, risers and
+gated trees 15 to 40 ps later than the global routes had foretold, so the
+last setting is the one that counts. The router keeps the trunk on M6 and
+M7 but lays it at the default width: the double-width rule that the script
+gives these nets is not kept (runs/top_clock.rst).
+
+9.2 Insertion and budgets
+-------------------------
+
+The table below gives the insertion on run T23 with the hand-off
+parasitics (``make clock-skew``), midway between the early and late
+arrivals, against run T17 of release 1.0.
+
+=========================================  =========  =========  =========  =========
+Figure                                     T17 slow   T23 slow   T23 typ.   T23 fast
+=========================================  =========  =========  =========  =========
+Root to a lane's clock pin (ps)            577        226-235    179-188    152-160
+Lane boundary registers behind the pin     268        266        202        165
+Top registers, mean (ps)                   856.8      489.0      376.7      311.9
+Port registers from the mean (ps)          14.6       20.7       16.5       26.3
+=========================================  =========  =========  =========  =========
+
+The derates take 5% of the unshared clock path on each side of a check.
+A lane-to-strip path is unshared below its tap: the lane's own tree
+(266 ps) on one side and the riser, strip driver, balance cells and local
+tree (about 255 ps) on the other, about 520 ps together against about
+1,000 ps on run T17, or about 16 ps of hold pessimism at the fast corner.
+A path from the sequencer to the far lane is unshared below the root, about
+985 ps together (about 1,400 ps before). A port path is timed from the
+reference register's early arrival to the capture register's late one, so
+its pessimism is a tenth of the insertion: about 31 ps at the fast corner
+on run T23 against 52 ps on run T17. That term, on the 2,048 ``load_data``
+inputs, took most of release 1.0's hold cells (runs/clock_baseline.rst).
+
+The plan asks for a lane's boundary registers and the top registers that
+face them to be within 10 ps. On run T23 the mean offsets of the facing
+registers are within 10.9 ps at the slow corner, but the worst single pair
+is 34.9 ps slow, 42.0 ps typical and 53.9 ps fast, because a lane's
+boundary registers spread over 24 to 30 ps by themselves and the branches
+are balanced at the slow corner only, so this stays open
+(signoff/pending). Flat timing across the hierarchy meets hold at every
+boundary in both modes.
 
 10 Power
 ========

@@ -19,17 +19,17 @@ string_match_unit,bench_beats_per_cycle,1
 string_match_unit,bench_collide_beats_per_cycle,1
 string_match_unit,bench_latency_cycles,10
 string_match_unit,bench_records_beats_per_cycle,1
-string_match_unit,cell_area_um2,7898.18
+string_match_unit,cell_area_um2,6875.77
 string_match_unit,core_area_um2,215405
 string_match_unit,die_area_um2,218240
 string_match_unit,excepted_endpoints,564
 string_match_unit,exceptions,26
-string_match_unit,hold_slack_ns,0.00221
+string_match_unit,hold_slack_ns,0.006518
 string_match_unit,max_delays_ns,0.937
 string_match_unit,period_ns,0.937
-string_match_unit,power_mw,257.421
-string_match_unit,setup_slack_ns,0.015334
-string_match_unit,synth_cells,24075
+string_match_unit,power_mw,257.288
+string_match_unit,setup_slack_ns,0.050312
+string_match_unit,synth_cells,21915
 string_match_unit,throughput_gbps,273.212
 string_match_unit,timed_endpoints,55878
-string_match_unit,wire_length_um,517293
+string_match_unit,wire_length_um,599304
