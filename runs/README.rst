@@ -41,6 +41,12 @@ T14    top        lane of run L7 (147 um core)      GDS        -27.7            
 T15    top        load register without gate        GDS        +14.3            0            -0.4    n/k [2]_  0    n/k [2]_  top_relaunch
 T16    top        routed hold margin 5 ps           GDS        +15.7            0            -0.6    n/k [1]_  0    7,990     top_relaunch
 T17    top        routed margins 25 ps and 8 ps     GDS        +11.6 sign-off   0            +1.0    4         0    8,121     signoff_top
+T18    top        fixed trunk under the lanes       GDS        -6.7             -6.7         +8.1    n/k [4]_  0    7,457     top_clock
+T19    top        trunk at the band's foot          GDS        +26.5            0            +8.1    n/k [4]_  0    7,354     top_clock
+T20    top        riser drivers, routed balance     GDS        +25.5            0            +8.0    n/k [4]_  0    7,273     top_clock
+T21    top        trunk of clock inverters          GDS        +25.4            0            +8.0    n/k [4]_  0    7,492     top_clock
+T22    top        own riser for gated registers     GDS        +14.9            0            +6.7    n/k [4]_  0    7,411     top_clock
+T23    top        gates over their registers        GDS        +50.3 sign-off   0            +6.5    n/k [4]_  0    7,099     top_clock
 =====  =========  ================================  =========  ===============  ===========  ======  ========  ===  ========  ===================
 
 Runs T9 to T12 repaired the routed database and buffered ports that the
@@ -63,6 +69,12 @@ T14    20,641      n/k [3]_             n/k [3]_
 T15    n/k [2]_    n/k [2]_             n/k [2]_
 T16    21,993      856.8                842.2 to 871.3
 T17    24,215      856.8                842.3 to 871.4
+T18    13,406      581.2                518.2 to 610.9
+T19    11,962      530.8                504.4 to 567.3
+T20    11,997      528.4                496.8 to 567.7
+T21    14,246      513.4                468.6 to 564.9
+T22    13,745      509.9                473.6 to 567.5
+T23    9,169       489.0                468.3 to 504.0
 =====  ==========  ===================  =========================
 
 Hold cells are the cells that the hold repair inserted (named ``hold*``)
@@ -74,7 +86,10 @@ on the copies of their routed layouts that their sign-off runs kept.
 
 The insertion delay is the latency of ``core_clk`` at each register's
 clock pin, midway between its early and late arrival, from the sign-off
-timing run at the slow corner (SS, mode func) on the sign-off extraction.
+timing run at the slow corner (SS, mode func) on the sign-off extraction,
+and for runs T18 to T23 from ``make clock-skew`` on the hand-off
+parasitics, which equal the sign-off extraction. The hold cells of runs
+T18 to T23 were counted in their routed netlists as above.
 The table gives its mean and its range over the registers, 10,712 at the
 top and 2,792 in the lane. The SRAMs and the lanes' clock pins are not
 counted. ``make clock-skew`` on the flow's own parasitics, without the
@@ -88,6 +103,9 @@ reads the hand-off parasitics.
    router's overflow.
 .. [2] No database, log or report of run T15 was kept. Its figures in the
    run table are those recorded at the time (runs/top_relaunch.rst).
+.. [4] The global router's log of runs T18 to T23 gives overflow only for
+   its passes, not a final figure in the form of the earlier runs'; each
+   run's detailed route ended with no violation.
 .. [3] The sign-off run on T14 ended during extraction, before any clock
    arrival was written, and the flow's own reports of the run were
    overwritten.
@@ -105,6 +123,9 @@ lane   L7, release build of 4c9e96a         SIGNOFF PASS, 29 checks             
 top    T17, release build of 4c9e96a        SIGNOFF PASS, 31 checks                     release
 lane   L7, release build, --release         SIGNOFF PASS, 29 checks                     release
 top    T17, release build, --release        SIGNOFF PASS, 31 checks                     release
+lane   L7, lane bench as extra bench        SIGNOFF PASS, 30 checks                     lane_mutants
+top    T23, lanes of L7                     PARTIAL, --only of 22 checks, recorded      top_clock
+top    T23, power with the lanes            PARTIAL, --only power, recorded             top_clock
 =====  ===================================  ==========================================  ======================
 
 The figures of both runs are in signoff.csv, which the record check of the

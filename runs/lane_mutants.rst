@@ -112,8 +112,18 @@ reading as 96.7% of all mutants (29 of 30) and 80% of control mutants
 of 85% and 70%, but survivors 8, 93, 102 and 103 come back at a release.
 No ``--release`` run was made.
 
-5 Not Run
-=========
+5 Whole run
+===========
 
-Only the four checks named in section 1 were run with the new
-configuration. The whole sign-off run was not repeated.
+A whole sign-off run of the lane with this configuration (``make
+signoff-lane``, lock included) ended in SIGNOFF PASS with 30 checks, the
+mutant check reading the same as above, and its record check found all 18
+figures of runs/signoff.csv again (layout of run L7, unchanged):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 634 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 80.0% by the design's own bench alone, which is what binds at a release
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS match_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels

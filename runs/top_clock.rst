@@ -100,7 +100,56 @@ The last setting of the balance cells, on the extracted routes, left each
 branch within 12.4 ps of its aim (route log, FLW 957). The top's routed
 standard-cell area with taps is 7,099 um2 (8,122 on run T17).
 
-4 Open
+The sign-off command's timing, layout and logic checks on run T23 (22
+checks with ``--only`` and ``--record``, all passing but the goals, which
+need the bench's figures) and its power check, run again once the lane's
+whole run was there for the lanes' power, gave the figures below, now in
+runs/signoff.csv:
+
+.. code-block:: text
+
+   figures: synth_cells=21915 die_area_um2=2.1824e+05 core_area_um2=2.154e+05 cell_area_um2=6875.8
+     wire_length_um=5.993e+05 period_ns=0.937 setup_slack_ns=0.050312 hold_slack_ns=0.006518
+     timed_endpoints=55878 exceptions=26 excepted_endpoints=564 max_delays_ns=0.937
+   figures: power_mw=257.29
+
+4 Census of run T23
+===================
+
+``make hold-census`` on run T23 (the hand-off set of the layout, slow and
+fast corners, each in a session of its own) counts the hold cells by the
+ends they serve, beside run T17's (runs/clock_baseline.rst):
+
+==========================  =========  =========
+Group                       Run T17    Run T23
+==========================  =========  =========
+Port paths                  15,001     9,140
+Scan links                  5,935      27
+Result bus into the strip   3,277      0
+Carry and summary           2          0
+Other                       0          2
+Total                       24,215     9,169
+==========================  =========  =========
+
+Of the 9,140 cells on port paths, 9,130 sit between ``load_data`` and the
+load register: a port path pays a tenth of the insertion at the fast
+corner (31 ps on run T23, 52 ps on run T17), and the input has no other
+delay to spend it on. The clock insertion at the fast corner is 154.7 ps
+at the lane pins (352.6 on run T17), 312.8 ps at the strip registers
+(524.7) and 290.1 ps in the south band (521.3).
+
+The worst setup path at the slow corner runs from the sequencer's
+``tag_kind_q[15]`` to the enable of a result-queue gate in slice 7, at
++53.7 ps in the census session (+50.3 ps in the sign-off run). Its launch
+and capture clock paths part at the root buffer ``cdist_root``. The path of
+release 1.0, ``u_sequencer.ld_bank`` to lane 7 (+15.4 ps, parting at the
+root of the old tree), is no longer among the ten worst between a lane and
+the top, whose least slack is +104.3 ps (lane 0's first-match flag into the
+tracker, also parting at ``cdist_root``). The least hold slack between a
+lane and the top is +16.6 ps at the fast corner, from the class table into
+lane 3.
+
+5 Open
 ======
 
 * Root to a lane pin is 226 to 235 ps against the plan's 200 ps. Three
