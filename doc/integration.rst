@@ -13,8 +13,8 @@ These notes list what the unit hands to chip integration and what the
 integrator must provide around it. The ports and their behaviour are in the
 String-Match Unit Interface (doc/interface.rst); the floorplan, clocks,
 power and test are in the String-Match Unit Design Plan (doc/plan.rst).
-The figures below come from lane run L7 and top run T17 (runs/README.rst)
-unless a row names another run.
+The figures below come from lane run L7 and top run T23, the layouts of
+release 1.1 (runs/README.rst), unless a row names another run.
 
 2 Hand-off set
 ==============
@@ -132,16 +132,16 @@ text with the register written out, picked with the slow, typical and fast
 corners loaded at once, and with ``set_propagated_clock`` in place of the
 helper's call. They source nothing:
 
-==================  ==========  ===============================================
+==================  ==========  =============================================================
 Level and mode      Clock       Reference register (clock pin)
-==================  ==========  ===============================================
-top, both modes     core_clk    ``u_load.data[422]$_DFF_P_/CLK``
-top, both modes     ring_clk    ``u_ring.chain[38]$_DFFE_PP_/CLK``
+==================  ==========  =============================================================
+top, both modes     core_clk    ``u_results.g_entry[0].g_slice[4].slice_q[208]$_DFF_P_/CLK``
+top, both modes     ring_clk    ``u_ring.shadow[113]$_DFFE_PP_/CLK``
 lane, both modes    core_clk    ``u_write.g_slot[0].data_q[4]$_DFF_P_/CLK``
-==================  ==========  ===============================================
+==================  ==========  =============================================================
 
 The sign-off command picks its reference at each corner alone, so its
-registers may differ from these; the slacks agree within 0.6 ps (section
+registers may differ from these; the slacks agree within 1.3 ps (section
 2). In the kit's Liberty, the clock-gate cell's clock arc carries a
 condition that OpenSTA reads as no rising edge while the test enable is
 held at 1. In mode ``shift`` that leaves every gated register untimed, so
@@ -153,9 +153,9 @@ the STA must read the sequential libraries with that condition dropped, as
 
 The supplies are ``VDD`` and ``VSS``. The top's M9 straps are meant for
 bumps on a 50 um grid for each rail, the VSS grid half a pitch off the VDD
-grid. The static drop analysis of the top's sign-off (run T17) feeds them
-so, with each lane drawing the current of its run, and reads 1.10% on both
-VDD and VSS against the top's share of 2.0%. The lane's sign-off (run L7)
+grid. The static drop analysis of the top's sign-off (run T23, release
+build) feeds them so, with each lane drawing the current of its run, and
+reads 1.10% against the top's share of 2.0%. The lane's sign-off (run L7)
 reads 0.40% against its 1.0%, so the unit drops at most 1.50%, within the
 3% of the requirements. Other bump pitches need a new drop analysis.
 
@@ -175,11 +175,12 @@ an even number of flops and does not invert from end to end
 8 Status
 ========
 
-Release 1.0 (doc/release.rst) is the set that this document describes.
+Release 1.1 (doc/release.rst) is the set that this document describes.
 Both levels have SIGNOFF PASS in the whole runs of the release build
-(runs/release.rst). The plan's 10 ps between a lane's boundary registers
-and the top registers facing them is not met (49.2 ps worst pair at the
-slow corner, signoff/pending); flat timing across the hierarchy meets setup
-and hold at every boundary. The top's layout flow read lane views written
-from parasitics without the vias' resistance; its sign-off and this set use
-views written with it, and the next top layout should read those too.
+(runs/release_1_1.rst). Two items of the plan are open (signoff/pending):
+the 10 ps between a lane's boundary registers and the top registers facing
+them (34.9 ps worst pair at the slow corner, 53.9 ps at the fast one) and
+the trunk's 200 ps to the lane pins (226 to 235 ps). Flat timing across
+the hierarchy meets setup and hold at every boundary. Against release 1.0
+the unit's clock latency fell by about 360 ps at the slow corner (section
+4), which the core's tree must follow.

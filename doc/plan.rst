@@ -382,7 +382,7 @@ Figure                                     T17 slow   T23 slow   T23 typ.   T23 
 =========================================  =========  =========  =========  =========
 Root to a lane's clock pin (ps)            577        226-235    179-188    152-160
 Lane boundary registers behind the pin     268        266        202        165
-Top registers, mean (ps)                   856.8      489.0      376.7      311.9
+Top registers, mean (ps)                   856.6      489.0      376.7      311.9
 Port registers from the mean (ps)          14.6       20.7       16.5       26.3
 =========================================  =========  =========  =========  =========
 

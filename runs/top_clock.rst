@@ -63,7 +63,7 @@ and the top registers that face it, at the slow, typical and fast corners.
 =====  ==========  =========  ===============  ==================  =========  ========
 Run    Lane pins   Top mean   Port registers   R8 slow/typ/fast    Hold cells  Cells
 =====  ==========  =========  ===============  ==================  =========  ========
-T17    577         856.8      within 14.6      49.2/34.6/27.5      24,215     56,706
+T17    577         856.6      within 14.6      49.2/34.6/27.5      24,215     56,706
 T18    272-297     581.2      -63.0 to +29.8   61.1/77.3/87.5      13,406     45,890
 T19    229-238     530.8      -26.4 to +36.5   61.0/49.3/48.2      11,962     44,127
 T20    240-249     528.4      -31.6 to +39.3   59.3/46.8/49.5      11,997     44,128
