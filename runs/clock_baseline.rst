@@ -17,8 +17,10 @@ boundary paths at their common point. It is the baseline against which the
 clock distribution of release 1.1 is judged, and the same command is to be
 run on its layouts.
 
-The census read the preserved copy of run T17 in ``/var/cache/smu-ref/T17``
-and nothing else of the run. Its inputs are the following.
+The census read a copy of run T17 in ``/var/cache/smu-ref/T17``, which
+``make`` had rebuilt from commit 64751e0 before any change of release 1.1,
+and nothing else of the run; its hold cells, slacks and insertion match
+release 1.0's records (sections 2 and 3). Its inputs are the following.
 
 * The top's routed netlist, its hand-off parasitics (with the vias'
   resistance) and its hand-off constraints of mode ``func``.

@@ -161,7 +161,8 @@ lane 3.
   signoff/pending.
 * The plan's 10 ps between a lane's boundary registers and the top
   registers facing them (R8) is 34.9 ps slow, 42.0 ps typical and 53.9 ps
-  fast. The boundary registers of a lane spread over 24 ps at the slow
+  fast; at the slow corner 247 to 380 of a lane's pins have a pair over
+  10 ps (384 to 434 at the fast corner). The boundary registers of a lane spread over 24 ps at the slow
   corner and 30 ps at the fast one by themselves, and the branches are
   balanced at the slow corner only; the centre's chain of 14 balance cells
   runs 30 ps early of the lanes at the fast corner. This structure is the
