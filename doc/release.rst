@@ -1,23 +1,120 @@
 .. ===========================================================================
-.. release.rst -- release 1.0 of the string-match unit
+.. release.rst -- releases of the string-match unit
 .. ===========================================================================
 
-===============================
-String-Match Unit Release 1.0
-===============================
+==============================
+String-Match Unit Releases
+==============================
 
-1 Release
-=========
+1 Releases
+==========
 
-Release 1.0 of ``string_match_unit`` is commit 4c9e96a, tagged ``v1.0``.
+Each release is named by its commit. A team may set a tag on that commit
+in its own copy; the repository holds none. The table below lists the
+releases.
+
+=======  ========  =============  ======================================================
+Release  Commit    Layouts        Change
+=======  ========  =============  ======================================================
+1.0      4c9e96a   L7, T17        first release: both levels signed off, hand-off set
+1.1      137d6e8   L7, T23        the top's clock distribution designed from the
+                                  floorplan; lane views with the vias' resistance read
+                                  by the top's layout too
+=======  ========  =============  ======================================================
+
+2 Release 1.1
+=============
+
+Release 1.1 of ``string_match_unit`` is commit 137d6e8. Its layouts are
+lane run L7, unchanged, and top run T23 (runs/README.rst), which ``make``
+rebuilt from that commit in a clean clone with an empty build folder, to
+the same DEF, netlist and parasitics. The RTL, pins, outlines, limits and
+bench are release 1.0's; the RTL is frozen at commit 9c7509e.
+
+2.1 What changed
+----------------
+
+The table below lists the changes against release 1.0.
+
+=================================  ==============================================================
+Change                             Effect
+=================================  ==============================================================
+Top clock distribution from the    a fixed trunk, lane taps, risers and branch heads placed by
+floorplan (plan, section 9)        query; balance cells set on the extracted routes; registers
+                                   on branches by module and slice
+Scan chains ordered by branch      10 changes of branch in 23 core chains (474 before)
+One set of lane timing views       written with the vias' resistance and read by the top's
+                                   layout, sign-off, flat timing and the hand-off
+Lane's bench in the lane sign-off  mutant check 30 of 30 and 19 of 20 (29 and 16 before)
+Hold-cell census                   ``make hold-census``; runs/clock_baseline.rst, runs/top_clock.rst
+=================================  ==============================================================
+
+The unit's clock latency is part of its interface: the top's registers
+are clocked about 360 ps earlier at the slow corner than in release 1.0,
+and the hand-off timing views carry the new insertion at the clock pin
+(doc/integration.rst section 4).
+
+2.2 Signed off
+--------------
+
+Both levels have SIGNOFF PASS in the whole runs of the release build
+(runs/release_1_1.rst), with the lock, the die-area goals (lane 16,801 um2,
+top 218,240 um2) and every figure of runs/signoff.csv found again. Run
+with ``--release``, the sign-off command's release bars read:
+
+.. code-block:: text
+
+   SIGNOFF PASS match_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS string_match_unit: 32 passed; not applicable: frozen, antenna
+
+The main figures of the release build against release 1.0:
+
+========================================  ======================  ======================
+Figure                                    Release 1.0 (T17)       Release 1.1 (T23)
+========================================  ======================  ======================
+Top setup and hold slack, both modes      +15.3 ps, +2.2 ps       +50.3 ps, +6.5 ps
+Flat setup and hold across the hierarchy  +15.3 ps, +2.0 ps       +27.8 ps, +5.5 ps
+Top registers' insertion, slow, mean      856.6 ps                489.0 ps
+Hold cells at the top                     24,215                  9,169
+Placed standard cells with taps           210,780                 195,465
+Power, workload at TT                     257.4 mW                257.3 mW
+Static drop                               1.50% in all            1.50% in all
+========================================  ======================  ======================
+
+The lane's figures are release 1.0's: setup +50.0 ps, hold +4.9 ps,
+0.40% static drop, 30.3 mW. The hand-off set, timed in OpenSTA from its
+own files, gives every worst slack of both levels, modes and corners
+within 1.3 ps of the sign-off runs.
+
+2.3 Open
+--------
+
+Two items of the plan are open and listed in signoff/pending, so the unit
+is not signed off in full. A lane's boundary registers and the top
+registers facing them should be clocked within 10 ps (design review R8);
+the worst pair is 34.9 ps at the slow corner, 42.0 ps typical and 53.9 ps
+fast. A lane's 707 boundary registers spread over 24 ps (30 ps fast) by
+themselves, and the branches are balanced at the slow corner only. The
+trunk should reach the lane pins within 200 ps at the slow corner; it
+takes 226 to 235 ps after three routed trunks, since each of its five
+stages takes 30 to 40 ps and the router lays it at the default width
+(runs/top_clock.rst).
+
+3 Release 1.0
+=============
+
+3.1 Release
+-----------
+
+Release 1.0 of ``string_match_unit`` is commit 4c9e96a.
 Its layouts are lane run L7 and top run T17 (runs/README.rst), which
 ``make`` rebuilt from that commit in a clean clone with an empty build
 folder, to the same DEF, netlist and parasitics. Later commits change
 only the documents and the run records. The RTL is frozen at commit
 9c7509e.
 
-2 Hand-off set
-==============
+3.2 Hand-off set
+----------------
 
 ``make handoff`` builds the set into ``build/handoff``:
 
@@ -38,8 +135,8 @@ File                                Content
 
 doc/integration.rst lists the files and how the set was checked.
 
-3 Signed off
-============
+3.3 Signed off
+--------------
 
 Both levels have SIGNOFF PASS in the whole runs of the release build,
 with the die-area goals (lane 16,801 um2, top 218,240 um2) and every
@@ -72,8 +169,8 @@ runs. The reset check, scan shift through all 72 chains, flat timing and
 the floorplan, utilization, SLVT and channel checks pass
 (runs/release.rst).
 
-4 Open
-======
+3.4 Open
+--------
 
 One item of the plan is open. A lane's boundary registers and the top
 registers facing them should be clocked within 10 ps of each other
@@ -92,13 +189,15 @@ vias' resistance, which the router's extraction leaves out. Sign-off and
 the hand-off read views written with it; the next top layout should read
 them too.
 
-5 Rebuilding
+4 Rebuilding
 ============
 
-From a clean checkout, ``make signoff`` builds both levels from the RTL to
-GDS, runs the sign-off command on the lane and then on the top, builds and
-times the hand-off set and runs the project's own checks. It needs the
-sign-off command ``signoff``, OpenROAD-flow-scripts with the ASAP7
-platform in ``$FLOW_HOME``, OpenROAD and OpenSTA, Verilator and Python 3;
+Either release is rebuilt from its commit in a clean clone: ``git checkout
+137d6e8`` (release 1.1) or ``git checkout 4c9e96a`` (release 1.0), then
+``make signoff``, which builds both levels from the RTL to GDS, runs the
+sign-off command on the lane and then on the top, builds and times the
+hand-off set and runs the project's own checks. It needs the sign-off
+command ``signoff``, OpenROAD-flow-scripts with the ASAP7 platform in
+``$FLOW_HOME``, OpenROAD and OpenSTA, Verilator and Python 3;
 tools/README.rst lists the synthesis, layout, simulation and equivalence
 tools and their versions. ``make ci`` is the test command.

@@ -126,6 +126,10 @@ top    T17, release build, --release        SIGNOFF PASS, 31 checks             
 lane   L7, lane bench as extra bench        SIGNOFF PASS, 30 checks                     lane_mutants
 top    T23, lanes of L7                     PARTIAL, --only of 22 checks, recorded      top_clock
 top    T23, power with the lanes            PARTIAL, --only power, recorded             top_clock
+lane   L7, release build of 137d6e8         SIGNOFF PASS, 30 checks                     release_1_1
+top    T23, release build of 137d6e8        SIGNOFF PASS, 32 checks                     release_1_1
+lane   L7, release build, --release         SIGNOFF PASS, 30 checks                     release_1_1
+top    T23, release build, --release        SIGNOFF PASS, 32 checks                     release_1_1
 =====  ===================================  ==========================================  ======================
 
 The figures of both runs are in signoff.csv, which the record check of the
