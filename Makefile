@@ -40,6 +40,30 @@ $(PLATFORM_DONE): $(PLATFORM_STAMP)
 	bash flow/setup_platform.sh $(PLATFORM_DIR)
 	touch $@
 
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# constraints/grades.toml holds the grades; scripts/gen_constraints.py writes
+# each grade's constraints, the lane's port budget table and the design
+# description from it. The main grade's files have no suffix, the others end
+# in _GRADE. FLOW_GRADE picks the constraints that synthesis and layout
+# build to; GRADE the grade that the sign-off targets, the hand-off timing,
+# flat timing, the clock census and the skew report judge.
+MAIN_GRADE       := 1067
+GRADES           := 1067 1133
+FLOW_GRADE       ?= 1133
+GRADE            ?= $(MAIN_GRADE)
+grade_suffix      = $(if $(filter $(MAIN_GRADE),$(1)),,_$(1))
+FLOW_SUFFIX      := $(call grade_suffix,$(FLOW_GRADE))
+SUFFIX           := $(call grade_suffix,$(GRADE))
+
+.PHONY: constraints constraints-check
+constraints:
+	$(PYTHON) scripts/gen_constraints.py
+
+constraints-check:
+	$(PYTHON) scripts/gen_constraints.py --check
+
 # ============================================================================
 # Lane partition
 # ============================================================================
@@ -48,7 +72,7 @@ LANE_DIR         := build/$(LANE)
 LANE_CONFIG      := flow/$(LANE)/config.mk
 LANE_RTL         := rtl/smu_pkg.sv rtl/match_lane.sv $(sort $(wildcard rtl/lane_*.sv)) \
                     rtl/sram_bank.sv rtl/clock_gate.sv rtl/sync_cell.sv
-LANE_SDC         ?= constraints/$(LANE).func.sdc
+LANE_SDC         ?= constraints/$(LANE)$(FLOW_SUFFIX).func.sdc
 LANE_MACROS      := fakeram7_64x256
 LANE_NETLIST     := $(LANE_DIR)/synth/$(LANE).v
 LANE_RESULTS     := $(LANE_DIR)/results/asap7/$(LANE)/base
@@ -241,7 +265,7 @@ CI_STEPS         := ci-lane-place ci-equiv ci-early-lane ci-early-top \
 
 LANE_PLACE_ODB   := $(LANE_RESULTS)/3_place.odb
 LANE_PLACE_DEF   := $(LANE_DIR)/$(LANE)_place.def
-LANE_MODE_SDCS   := constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc
+LANE_MODE_SDCS   := constraints/$(LANE)$(SUFFIX).func.sdc constraints/$(LANE)$(SUFFIX).shift.sdc
 LANE_MACRO_LIBS   = $(foreach macro,$(LANE_MACROS),$(abspath $(PLATFORM_DIR))/lib/NLDM/$(macro).lib)
 CI_LANE_VIEWS    := $(CI_DIR)/lane_views
 CI_TOP_DEF       := $(CI_DIR)/string_match_unit_place.def
@@ -510,7 +534,7 @@ scan-fault: $(SCAN_CELLS)/done
 # without its own verdict fails.
 .PHONY: flat-timing clock-skew
 
-FLAT_DIR          ?= build/flat
+FLAT_DIR          ?= build/flat$(SUFFIX)
 FLAT_THREADS      := 4
 FLAT_MODES        ?= func shift
 FLAT_CORNERS      ?= slow fast
@@ -536,7 +560,7 @@ endef
 # ----------------------------------------------------------------------------
 # Setup and hold, both modes, slow and fast corners
 # ----------------------------------------------------------------------------
-flat-timing: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(foreach mode,$(FLAT_MODES),$(HANDOFF_DIR)/string_match_unit.$(mode).sdc)
+flat-timing: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(foreach mode,$(FLAT_MODES),$(HANDOFF_DIR)/string_match_unit$(SUFFIX).$(mode).sdc)
 	@mkdir -p $(FLAT_DIR)
 	@sessions=0; failed=0; \
 	for mode in $(FLAT_MODES); do \
@@ -544,8 +568,8 @@ flat-timing: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(foreach mode,$(FLAT_MODES),$(H
 	    log=$(FLAT_DIR)/timing_$${mode}_$${corner}.log; \
 	    start=$$(date +%s); \
 	    $(FLAT_INPUTS) FLAT_MODE=$$mode REPORT_CORNER=$$corner \
-	    FLAT_SDC=$(abspath $(HANDOFF_DIR))/string_match_unit.$$mode.sdc \
-	    LANE_SDC=$(abspath $(FLAT_SDC_DIR))/$(LANE).$$mode.sdc \
+	    FLAT_SDC=$(abspath $(HANDOFF_DIR))/string_match_unit$(SUFFIX).$$mode.sdc \
+	    LANE_SDC=$(abspath $(FLAT_SDC_DIR))/$(LANE)$(SUFFIX).$$mode.sdc \
 	      $(call pnr_script_threads,scripts/flat_timing.tcl,$(FLAT_THREADS)) > $$log 2>&1; rc=$$?; \
 	    $(call flat_verdict,FLAT,$$log); \
 	    sessions=$$((sessions + 1)); \
@@ -568,7 +592,7 @@ clock-skew: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 	    log=$(FLAT_DIR)/skew_$${level}_$${corner}.log; \
 	    start=$$(date +%s); \
 	    $(FLAT_INPUTS) SKEW_LEVEL=$$level REPORT_CORNER=$$corner \
-	    SKEW_SDC=$(abspath $(FLAT_SDC_DIR))/$$design.func.sdc \
+	    SKEW_SDC=$(abspath $(FLAT_SDC_DIR))/$$design$(SUFFIX).func.sdc \
 	      $(call pnr_script_threads,scripts/clock_skew.tcl,$(FLAT_THREADS)) > $$log 2>&1; rc=$$?; \
 	    $(call flat_verdict,SKEW,$$log); \
 	    sessions=$$((sessions + 1)); \
@@ -586,7 +610,7 @@ clock-skew: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 # two SPEF files, CENSUS_SDC and CENSUS_LANE_VIEWS.
 .PHONY: hold-census
 
-CENSUS_DIR          ?= build/census
+CENSUS_DIR          ?= build/census$(SUFFIX)
 CENSUS_STA          ?= sta
 CENSUS_THREADS      := 4
 CENSUS_SESSIONS     := 2
@@ -595,7 +619,7 @@ CENSUS_TOP_RESULTS  ?= $(FLAT_TOP_RESULTS)
 CENSUS_LANE_RESULTS ?= $(FLAT_LANE_RESULTS)
 CENSUS_TOP_SPEF     ?= $(FLAT_TOP_SPEF)
 CENSUS_LANE_SPEF    ?= $(FLAT_LANE_SPEF)
-CENSUS_SDC          ?= $(HANDOFF_DIR)/string_match_unit.func.sdc
+CENSUS_SDC          ?= $(HANDOFF_DIR)/string_match_unit$(SUFFIX).func.sdc
 CENSUS_LANE_VIEWS   ?= $(HANDOFF_LANE)
 CENSUS_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
                        TOP_NETLIST=$(abspath $(CENSUS_TOP_RESULTS))/6_final.v \
@@ -603,7 +627,7 @@ CENSUS_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
                        LANE_NETLIST=$(abspath $(CENSUS_LANE_RESULTS))/6_final.v \
                        LANE_SPEF=$(abspath $(CENSUS_LANE_SPEF)) \
                        CENSUS_SDC=$(abspath $(CENSUS_SDC)) \
-                       LANE_SDC=$(abspath $(FLAT_SDC_DIR))/$(LANE).func.sdc
+                       LANE_SDC=$(abspath $(FLAT_SDC_DIR))/$(LANE)$(SUFFIX).func.sdc
 
 hold-census: $(CENSUS_TOP_SPEF) $(CENSUS_LANE_SPEF) $(CENSUS_SDC)
 	@mkdir -p $(CENSUS_DIR)
@@ -653,10 +677,10 @@ signoff:
 	exit $$status
 
 signoff-lane:
-	signoff run signoff/$(LANE).toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/$(LANE)$(SUFFIX).toml -j $(SIGNOFF_THREADS)
 
 signoff-top: lane-handoff-views
-	signoff run signoff/string_match_unit.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/string_match_unit$(SUFFIX).toml -j $(SIGNOFF_THREADS)
 
 signoff-scripts:
 	@status=0; \

@@ -17,7 +17,10 @@ set session      "$level $mode $corner"
 set set_dir      [expr {$level eq "match_lane" ? "$handoff/match_lane" : $handoff}]
 set netlist      $set_dir/$level.v
 set spef         $set_dir/$level.spef
-set sdc          $set_dir/$level.$mode.sdc
+# The grade's constraints: the main grade's have no suffix, another's end
+# in _GRADE (constraints/grades.toml).
+set suffix       [expr {[info exists ::env(HANDOFF_SUFFIX)] ? $::env(HANDOFF_SUFFIX) : ""}]
+set sdc          $set_dir/$level$suffix.$mode.sdc
 set lane_lib     $handoff/match_lane/match_lane_$corner.lib
 
 set missing      {}

@@ -2,7 +2,7 @@
 # match_lane.toml -- sign-off configuration of the match lane
 # ============================================================================
 
-include = "signoff/match_lane.limits.toml"
+include = ["signoff/match_lane.limits.toml", "signoff/match_lane.ports.toml"]
 design  = "designs/match_lane.json"
 
 [files]
@@ -38,97 +38,6 @@ model = ["sim/fakeram7_64x256.sv"]
 top       = "tb_match_lane"
 files     = ["tests/lane/tb_match_lane.sv"]
 timescale = "1ns/1ps"
-
-# ============================================================================
-# Port budgets
-# ============================================================================
-# Lane side of the top's paths, as derived in the Lane Port Budgets, sections 4 and 6.
-
-[[timing.port]]
-name   = "clk"
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name     = ["rd_*", "ld_*", "push_*", "drain_*"]
-modes    = ["func"]
-input_ns = [0.0, 0.570]
-driver   = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name     = "hold"
-modes    = ["func"]
-input_ns = [0.0, 0.520]
-driver   = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name     = "rst"
-modes    = ["func"]
-input_ns = [0.0, 0.550]
-driver   = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name     = "wr_data"
-modes    = ["func"]
-input_ns = [0.0, 0.490]
-driver   = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name     = "class_table"
-modes    = ["func"]
-input_ns = [0.0, 0.570]
-driver   = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name     = "carry_in"
-modes    = ["func"]
-input_ns = [0.0, 0.560]
-driver   = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "end_state"
-modes     = ["func"]
-output_ns = [0.0, 0.500]
-load_ff   = 5.0
-
-[[timing.port]]
-name      = "result"
-modes     = ["func"]
-output_ns = [0.0, 0.440]
-load_ff   = 5.0
-
-[[timing.port]]
-name      = ["first_found", "first_byte"]
-modes     = ["func"]
-output_ns = [0.0, 0.570]
-load_ff   = 5.0
-
-[[timing.port]]
-name     = "scan_in"
-modes    = ["func"]
-input_ns = [0.0, 0.780]
-driver   = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "scan_out"
-modes     = ["func"]
-output_ns = [0.0, 0.760]
-load_ff   = 5.0
-
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.470]
-output_ns = [0.0, 0.515]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5.0
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.25]
-output_ns = [0.0, 4.25]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5.0
 
 # ============================================================================
 # Scan

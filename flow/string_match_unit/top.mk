@@ -9,7 +9,7 @@ TOP_RTL          := rtl/smu_pkg.sv rtl/$(TOP).sv rtl/reset_sync.sv rtl/sync_cell
                     rtl/clock_gate.sv rtl/ring_port.sv rtl/table_port.sv rtl/op_queue.sv \
                     rtl/load_register.sv rtl/beat_sequencer.sv rtl/lane_carry.sv \
                     rtl/match_tracker.sv rtl/result_queue.sv
-TOP_SDC          ?= constraints/$(TOP).func.sdc
+TOP_SDC          ?= constraints/$(TOP)$(FLOW_SUFFIX).func.sdc
 TOP_NETLIST      := $(TOP_DIR)/synth/$(TOP).v
 TOP_RESULTS      := $(TOP_DIR)/results/asap7/$(TOP)/base
 TOP_STAMPS       := $(TOP_DIR)/stamps
@@ -244,8 +244,9 @@ LANE_FINAL_BASE  := build/match_lane/results/asap7/match_lane/base/6_final
 HANDOFF_LANE     := $(HANDOFF_DIR)/match_lane
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := slow typical fast
-HANDOFF_SDC      := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc \
-                      $(HANDOFF_LANE)/match_lane.$(mode).sdc)
+HANDOFF_SDC      := $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),\
+                      $(HANDOFF_DIR)/$(TOP)$(call grade_suffix,$(grade)).$(mode).sdc \
+                      $(HANDOFF_LANE)/match_lane$(call grade_suffix,$(grade)).$(mode).sdc))
 HANDOFF_LANE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/match_lane_$(corner).lib)
 
 # The committed part of the hand-off: the lane's abstract and timing views
@@ -299,8 +300,9 @@ $(HANDOFF_LANE)/match_lane_%.lib: $(LANE_VIEWS)/match_lane_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# One file a mode, the reference registers picked with all corners loaded
-$(HANDOFF_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_LANE_LIBS) \
+# One file a grade and mode, the reference registers picked with all corners
+# loaded
+$(HANDOFF_DIR)/$(TOP)%.sdc: constraints/$(TOP)%.sdc $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_LANE_LIBS) \
                              flow/common/write_handoff_sdc.tcl
 	STAGE_ODB=$(abspath $(TOP_FINAL).odb) STAGE_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP).spef) \
 	STAGE_SDC=$(abspath $<) SDC_OUT=$(abspath $@) VIEW_MACRO_DIR=$(abspath $(HANDOFF_LANE)) \
@@ -308,7 +310,7 @@ $(HANDOFF_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).spef
 	  $(call pnr_script_threads,flow/common/write_handoff_sdc.tcl,4) > $(@:.sdc=.sdc.log) 2>&1 \
 	  || (tail -20 $(@:.sdc=.sdc.log); exit 1)
 
-$(HANDOFF_LANE)/match_lane.%.sdc: constraints/match_lane.%.sdc $(HANDOFF_LANE)/match_lane.spef \
+$(HANDOFF_LANE)/match_lane%.sdc: constraints/match_lane%.sdc $(HANDOFF_LANE)/match_lane.spef \
                                   flow/common/write_handoff_sdc.tcl
 	STAGE_ODB=$(abspath $(LANE_FINAL_BASE).odb) STAGE_SPEF=$(abspath $(HANDOFF_LANE)/match_lane.spef) \
 	STAGE_SDC=$(abspath $<) SDC_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
@@ -339,14 +341,15 @@ handoff-sta: handoff $(HANDOFF_LIBS)/copied
 	for level in match_lane $(TOP); do \
 	  for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_CORNERS); do \
-	      HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SUFFIX=$(SUFFIX) \
 	      HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) CELL_LIB_DIR=$(abspath $(HANDOFF_LIBS)) \
-	        sta -no_init -exit scripts/handoff_sta.tcl > $(HANDOFF_STA_DIR)/$${level}_$${mode}_$${corner}.log 2>&1 & \
+	        sta -no_init -exit scripts/handoff_sta.tcl \
+	        > $(HANDOFF_STA_DIR)/$${level}$(SUFFIX)_$${mode}_$${corner}.log 2>&1 & \
 	    done; \
 	  done; \
 	  wait; \
-	  $(PYTHON) scripts/check_handoff_sta.py build/signoff/$$level/report.json \
-	    $(HANDOFF_STA_DIR)/$${level}_*.log || status=1; \
+	  $(PYTHON) scripts/check_handoff_sta.py build/signoff/$$level$(SUFFIX)/report.json \
+	    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STA_DIR)/$${level}$(SUFFIX)_$(mode)_*.log) || status=1; \
 	done; \
 	exit $$status
 
