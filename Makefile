@@ -46,15 +46,16 @@ $(PLATFORM_DONE): $(PLATFORM_STAMP)
 # constraints/grades.toml holds the grades; scripts/gen_constraints.py writes
 # each grade's constraints, the lane's port budget table and the design
 # description from it. The main grade's files have no suffix, the others end
-# in _GRADE. FLOW_GRADE picks the constraints that synthesis and layout
-# build to; GRADE the grade that the sign-off targets, the hand-off timing,
-# flat timing, the clock census and the skew report judge.
+# in _GRADE. LANE_FLOW_GRADE and TOP_FLOW_GRADE pick the constraints that
+# each level's synthesis and layout build to; GRADE the grade that the
+# sign-off targets, the hand-off timing, flat timing, the clock census and
+# the skew report judge.
 MAIN_GRADE       := 1067
 GRADES           := 1067 1133
-FLOW_GRADE       ?= 1133
+LANE_FLOW_GRADE  ?= 1067
+TOP_FLOW_GRADE   ?= 1133
 GRADE            ?= $(MAIN_GRADE)
 grade_suffix      = $(if $(filter $(MAIN_GRADE),$(1)),,_$(1))
-FLOW_SUFFIX      := $(call grade_suffix,$(FLOW_GRADE))
 SUFFIX           := $(call grade_suffix,$(GRADE))
 
 .PHONY: constraints constraints-check
@@ -72,7 +73,7 @@ LANE_DIR         := build/$(LANE)
 LANE_CONFIG      := flow/$(LANE)/config.mk
 LANE_RTL         := rtl/smu_pkg.sv rtl/match_lane.sv $(sort $(wildcard rtl/lane_*.sv)) \
                     rtl/sram_bank.sv rtl/clock_gate.sv rtl/sync_cell.sv
-LANE_SDC         ?= constraints/$(LANE)$(FLOW_SUFFIX).func.sdc
+LANE_SDC         ?= constraints/$(LANE)$(call grade_suffix,$(LANE_FLOW_GRADE)).func.sdc
 LANE_MACROS      := fakeram7_64x256
 LANE_NETLIST     := $(LANE_DIR)/synth/$(LANE).v
 LANE_RESULTS     := $(LANE_DIR)/results/asap7/$(LANE)/base
@@ -260,7 +261,7 @@ endif
 PYTHON           ?= python3
 CI_DIR           := build/ci
 CI_THREADS       ?= 4
-CI_STEPS         := ci-lane-place ci-equiv ci-early-lane ci-early-top \
+CI_STEPS         := ci-constraints ci-lane-place ci-equiv ci-early-lane ci-early-top \
                     ci-floorplan-lane ci-floorplan-top ci-bench-top ci-bench-lane ci-lane-unit
 
 LANE_PLACE_ODB   := $(LANE_RESULTS)/3_place.odb
@@ -270,7 +271,7 @@ LANE_MACRO_LIBS   = $(foreach macro,$(LANE_MACROS),$(abspath $(PLATFORM_DIR))/li
 CI_LANE_VIEWS    := $(CI_DIR)/lane_views
 CI_TOP_DEF       := $(CI_DIR)/string_match_unit_place.def
 
-.PHONY: ci ci-bench ci-bench-top ci-bench-lane ci-lane-unit ci-lane-place ci-equiv ci-early ci-early-lane \
+.PHONY: ci ci-constraints ci-bench ci-bench-top ci-bench-lane ci-lane-unit ci-lane-place ci-equiv ci-early ci-early-lane \
         ci-early-top ci-floorplan ci-floorplan-lane ci-floorplan-top ci-top-synth ci-top-place \
         ci-top-flow lane-check-placement
 
@@ -289,6 +290,11 @@ ci:
 	  tail -15 $(CI_DIR)/steps/$$step.log; \
 	done
 	@$(PYTHON) scripts/ci_summary.py $(CI_DIR)/steps/results.txt $(CI_DIR)/steps/count.txt
+
+# ----------------------------------------------------------------------------
+# Constraints of every grade, as their source writes them
+# ----------------------------------------------------------------------------
+ci-constraints: constraints-check
 
 # ----------------------------------------------------------------------------
 # Bench, mutants and design rules of both levels
@@ -346,13 +352,20 @@ ci-equiv: $(LANE_PLACE_ODB)
 # ----------------------------------------------------------------------------
 ci-early: ci-early-lane ci-early-top
 
+# Both grades, each under its own configuration and constraints
 ci-early-lane: $(LANE_PLACE_DEF)
-	signoff run signoff/$(LANE).toml --early $(LANE_PLACE_DEF) \
-	  -j $(THREADS) --out $(CI_DIR)/signoff/$(LANE).early
+	@status=0; \
+	$(foreach grade,$(GRADES),signoff run signoff/$(LANE)$(call grade_suffix,$(grade)).toml \
+	  --early $(LANE_PLACE_DEF) -j $(THREADS) \
+	  --out $(CI_DIR)/signoff/$(LANE)$(call grade_suffix,$(grade)).early || status=1;) \
+	exit $$status
 
 ci-early-top: ci-top-synth
-	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST) \
-	  -j $(THREADS) --out $(CI_DIR)/signoff/$(TOP).early
+	@status=0; \
+	$(foreach grade,$(GRADES),signoff run signoff/$(TOP)$(call grade_suffix,$(grade)).toml \
+	  --early $(TOP_NETLIST) -j $(THREADS) \
+	  --out $(CI_DIR)/signoff/$(TOP)$(call grade_suffix,$(grade)).early || status=1;) \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # The top over views of the placed lane
@@ -602,6 +615,9 @@ clock-skew: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 	if [ $$failed -eq 0 ]; then echo "SKEW PASS: $$sessions sessions"; \
 	else echo "SKEW FAIL: $$failed of $$sessions sessions"; exit 1; fi
 
+# The lane count of the top's layout settings
+TOP_LANE_COUNT      := $(shell sed -n 's/^export LANE_COUNT *= *//p' flow/string_match_unit/config.mk)
+
 # ----------------------------------------------------------------------------
 # Hold cells, clock insertion and boundary clock paths of the top, mode func
 # ----------------------------------------------------------------------------
@@ -621,7 +637,7 @@ CENSUS_TOP_SPEF     ?= $(FLAT_TOP_SPEF)
 CENSUS_LANE_SPEF    ?= $(FLAT_LANE_SPEF)
 CENSUS_SDC          ?= $(HANDOFF_DIR)/string_match_unit$(SUFFIX).func.sdc
 CENSUS_LANE_VIEWS   ?= $(HANDOFF_LANE)
-CENSUS_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+CENSUS_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) LANE_COUNT=$(TOP_LANE_COUNT) \
                        TOP_NETLIST=$(abspath $(CENSUS_TOP_RESULTS))/6_final.v \
                        TOP_SPEF=$(abspath $(CENSUS_TOP_SPEF)) \
                        LANE_NETLIST=$(abspath $(CENSUS_LANE_RESULTS))/6_final.v \
@@ -681,6 +697,26 @@ signoff-lane:
 
 signoff-top: lane-handoff-views
 	signoff run signoff/string_match_unit$(SUFFIX).toml -j $(SIGNOFF_THREADS)
+
+# The faster grade on the same build: both levels' sign-off under the
+# grade's configurations, the hand-off timing against them, and flat timing
+# and the clock report under the grade's constraints.
+.PHONY: signoff-1133 signoff-grade
+signoff-1133:
+	@$(MAKE) --no-print-directory GRADE=1133 signoff-grade
+
+signoff-grade:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory handoff-sta || status=1; \
+	for target in flat-timing clock-skew; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(PYTHON) scripts/check_vt_share.py $(LANE_RESULTS)/6_final.def || status=1; \
+	$(PYTHON) scripts/check_vt_share.py $(TOP_FINAL_DEF) || status=1; \
+	$(PYTHON) scripts/check_channels.py $(TOP_FINAL_DEF) --lef $(LANE_VIEWS)/$(LANE).lef || status=1; \
+	exit $$status
 
 signoff-scripts:
 	@status=0; \

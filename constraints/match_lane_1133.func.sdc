@@ -42,39 +42,39 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Commands from the beat sequencer
-set_input_delay  {*}$core -max 540 [get_ports {rd_* ld_* push_* drain_*}]
+set_input_delay  {*}$core -max 600 [get_ports {rd_* ld_* push_* drain_*}]
 set_input_delay  {*}$core -min 0   [get_ports {rd_* ld_* push_* drain_*}]
 
 # Hold copy and reset
-set_input_delay  {*}$core -max 490 [get_ports hold]
+set_input_delay  {*}$core -max 520 [get_ports hold]
 set_input_delay  {*}$core -min 0   [get_ports hold]
 set_input_delay  {*}$core -max 520 [get_ports rst]
 set_input_delay  {*}$core -min 0   [get_ports rst]
 
 # Load data from the load register
-set_input_delay  {*}$core -max 460 [get_ports wr_data*]
+set_input_delay  {*}$core -max 390 [get_ports wr_data*]
 set_input_delay  {*}$core -min 0   [get_ports wr_data*]
 
 # Class table
-set_input_delay  {*}$core -max 540 [get_ports class_table*]
+set_input_delay  {*}$core -max 600 [get_ports class_table*]
 set_input_delay  {*}$core -min 0   [get_ports class_table*]
 
 # Carry across lanes
-set_input_delay  {*}$core -max 530 [get_ports carry_in*]
+set_input_delay  {*}$core -max 580 [get_ports carry_in*]
 set_input_delay  {*}$core -min 0   [get_ports carry_in*]
-set_output_delay {*}$core -max 470 [get_ports end_state*]
+set_output_delay {*}$core -max 630 [get_ports end_state*]
 set_output_delay {*}$core -min 0   [get_ports end_state*]
 
 # Result slice and first match
-set_output_delay {*}$core -max 410 [get_ports result*]
+set_output_delay {*}$core -max 390 [get_ports result*]
 set_output_delay {*}$core -min 0   [get_ports result*]
-set_output_delay {*}$core -max 540 [get_ports {first_found first_byte*}]
+set_output_delay {*}$core -max 700 [get_ports {first_found first_byte*}]
 set_output_delay {*}$core -min 0   [get_ports {first_found first_byte*}]
 
 # Scan chains
-set_input_delay  {*}$core -max 730 [get_ports scan_in*]
+set_input_delay  {*}$core -max 740 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 720 [get_ports scan_out*]
+set_output_delay {*}$core -max 680 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
 # The scan inputs reach only the SI pins of scan flops, whose enable is held

@@ -208,6 +208,16 @@ foreach bus {carry_in class_table wr_data command end_state result} {
     [dict get $counts top] [dict get $counts top_hold] [dict get $counts lane] [dict get $counts lane_hold]]
 }
 
+# ----------------------------------------------------------------------------
+# Setup paths by class
+# ----------------------------------------------------------------------------
+# Every endpoint below 20 ps of setup slack, grouped by launching and
+# capturing block and the common point of their clock paths
+if {$mode eq "func" && $corner ne "fast"} {
+  source [file join [file dirname [info script]] path_classes.tcl]
+  report_path_classes 20.0
+}
+
 # ============================================================================
 # Verdict
 # ============================================================================

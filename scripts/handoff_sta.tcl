@@ -99,7 +99,38 @@ set hold         [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 
-set failed       0
+# The lane's port groups, each with its worst setup and hold slack; the
+# Lane Port Budgets derive a grade's budgets from these and the same groups
+# in flat timing (scripts/derive_budgets.py).
+set groups_ok    1
+if {$level eq "match_lane" && $mode eq "func"} {
+  foreach {group patterns} {
+    command     {rd_* ld_* push_* drain_*}
+    hold        {hold}
+    rst         {rst}
+    wr_data     {wr_data*}
+    class_table {class_table*}
+    carry_in    {carry_in*}
+    end_state   {end_state*}
+    result      {result*}
+    first_match {first_found first_byte*}
+    scan_out    {scan_out*}
+  } {
+    set ports    [get_ports -quiet $patterns]
+    foreach {side check} {max setup min hold} {
+      set path   [lindex [find_timing_paths -path_delay $side -through $ports -group_path_count 1] 0]
+      if {$path eq ""} {
+        puts "FAIL: no $check path through the $group ports"
+        set groups_ok 0
+        continue
+      }
+      puts [format "PORT GROUP %-12s %-5s %8.1f ps  %s -> %s" $group $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+set failed       [expr {!$groups_ok}]
 if {[llength $unannotated]} {
   puts "FAIL: [llength $unannotated] loaded drivers without parasitics, first [lrange $unannotated 0 4]"
   set failed 1

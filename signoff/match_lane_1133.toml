@@ -75,7 +75,7 @@ needs   = ["build/match_lane/results/asap7/match_lane/base/6_final.def"]
 [[fault]]
 name    = "constraint_on_nothing"
 build   = "cat tests/faults/unmatched_constraint.sdc >> constraints/match_lane_1133.func.sdc"
-command = "make --no-print-directory lane-check-placement"
+command = "make --no-print-directory GRADE=1133 lane-check-placement"
 says    = "FAIL: constraints/match_lane_1133.func.sdc"
 needs   = ["build/match_lane/results/asap7/match_lane/base/3_place.odb",
            "build/platform/asap7/lib/NLDM/*_SS_*"]

@@ -238,3 +238,10 @@ build   = "python3 tests/faults/widen_channel.py build/string_match_unit/results
 command = "python3 scripts/check_channels.py build/string_match_unit/results/asap7/string_match_unit/base/6_final.def"
 says    = "is over 12 um"
 needs   = ["build/string_match_unit/results/asap7/string_match_unit/base/6_final.def"]
+
+[[fault]]
+name    = "constraints_edited"
+build   = "sed -i 's/-period 937/-period 940/' constraints/string_match_unit.func.sdc"
+command = "python3 scripts/gen_constraints.py --check"
+says    = "CONSTRAINTS FAIL"
+needs   = ["constraints/grades.toml"]

@@ -37,11 +37,35 @@ proc clock_branch {name} {
   return centre
 }
 
+# The strip has one slice a lane; the lanes are found by query, in the
+# layout database or in a timing session, and checked against the lane count.
+proc clock_lane_count {} {
+  if {[llength [info commands ord::get_db_block]]} {
+    set lanes 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "match_lane"} {
+        incr lanes
+      }
+    }
+  } else {
+    set lanes [llength [get_cells -quiet -filter "ref_name == match_lane" *]]
+  }
+  if {![info exists ::env(LANE_COUNT)] || $lanes != $::env(LANE_COUNT)} {
+    set expected [expr {[info exists ::env(LANE_COUNT)] ? $::env(LANE_COUNT) : "a LANE_COUNT"}]
+    if {[llength [info commands utl::error]]} {
+      utl::error FLW 958 "Expected $expected lanes, found $lanes."
+    }
+    error "Expected $expected lanes, found $lanes."
+  }
+  return $lanes
+}
+
 # Branches in the order the scan chains visit them: neighbours share a tap
 # or the trunk's nearest level.
 proc clock_branch_order {} {
+  set lanes [clock_lane_count]
   set order {}
-  for {set slice 0} {$slice < 8} {incr slice} {
+  for {set slice 0} {$slice < $lanes} {incr slice} {
     lappend order strip$slice
   }
   return [concat $order south7 centre centrestrip]

@@ -9,7 +9,7 @@ TOP_RTL          := rtl/smu_pkg.sv rtl/$(TOP).sv rtl/reset_sync.sv rtl/sync_cell
                     rtl/clock_gate.sv rtl/ring_port.sv rtl/table_port.sv rtl/op_queue.sv \
                     rtl/load_register.sv rtl/beat_sequencer.sv rtl/lane_carry.sv \
                     rtl/match_tracker.sv rtl/result_queue.sv
-TOP_SDC          ?= constraints/$(TOP)$(FLOW_SUFFIX).func.sdc
+TOP_SDC          ?= constraints/$(TOP)$(call grade_suffix,$(TOP_FLOW_GRADE)).func.sdc
 TOP_NETLIST      := $(TOP_DIR)/synth/$(TOP).v
 TOP_RESULTS      := $(TOP_DIR)/results/asap7/$(TOP)/base
 TOP_STAMPS       := $(TOP_DIR)/stamps
