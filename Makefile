@@ -47,13 +47,16 @@ $(PLATFORM_DONE): $(PLATFORM_STAMP)
 # each grade's constraints, the lane's port budget table and the design
 # description from it. The main grade's files have no suffix, the others end
 # in _GRADE. LANE_FLOW_GRADE and TOP_FLOW_GRADE pick the constraints that
-# each level's synthesis and layout build to; GRADE the grade that the
+# each level's synthesis and layout build to, TOP_ECO_GRADE the one whose
+# setup the routed top's Vt swaps close; GRADE the grade that the
 # sign-off targets, the hand-off timing, flat timing, the clock census and
 # the skew report judge.
 MAIN_GRADE       := 1067
 GRADES           := 1067 1133
 LANE_FLOW_GRADE  ?= 1067
-TOP_FLOW_GRADE   ?= 1133
+TOP_FLOW_GRADE   ?= 1067
+# The routed top takes Vt swaps for this grade's setup (eco_grade.tcl)
+TOP_ECO_GRADE    ?= 1133
 GRADE            ?= $(MAIN_GRADE)
 grade_suffix      = $(if $(filter $(MAIN_GRADE),$(1)),,_$(1))
 SUFFIX           := $(call grade_suffix,$(GRADE))

@@ -109,14 +109,31 @@ proc sink_centre {iterms} {
 }
 
 # A branch's head buffer at its sinks' centre; the tree builder grows the
-# local tree below it and balance cells go in ahead of it.
+# local tree below it and balance cells go in ahead of it. With
+# CLOCK_HEAD_SPAN set, a south head farther from its riser than that
+# (Manhattan) is reached through repeaters on the straight line between
+# them, as on the trunk: on run T24, built to the faster grade, the south
+# branch's head stood 315 um from its riser, and its unbroken input reached
+# a 14% slew excess and 40 ps over its aim with no balance cell left on the
+# extracted routes (run T25 set 125 um). Release layouts leave it unset: on
+# run T23 the head stood 257 um away and met its aim with two balance cells.
 set leaf_nets    {}
-proc branch_head {key input} {
+proc branch_head {key input {from {}}} {
   if {![dict exists $::sinks $key]} {
     return
   }
   set iterms [dict get $::sinks $key]
   lassign [sink_centre $iterms] x y
+  if {[llength $from] && [info exists ::env(CLOCK_HEAD_SPAN)]} {
+    lassign $from from_x from_y
+    set span   [expr {(abs($x - $from_x) + abs($y - $from_y)) / double($::dbu)}]
+    set pieces [expr {int(ceil($span / $::env(CLOCK_HEAD_SPAN)))}]
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+      set input [clock_buffer cdist_${key}_repeater$piece $::trunk_cell \
+                   [expr {$from_x + ($x - $from_x) * $piece / $pieces}] \
+                   [expr {$from_y + ($y - $from_y) * $piece / $pieces}] $input]
+    }
+  }
   set net [clock_buffer cdist_${key}_head $::head_cell $x $y $input]
   foreach iterm $iterms {
     $iterm disconnect
@@ -221,7 +238,7 @@ foreach entry $lanes tap_net $tap_nets pin_x $lane_pin_x {
   $clock_pin connect $tap_net
 
   set riser_net [clock_buffer cdist_riser$lane $driver_cell $pin_x $tap_y $tap_net]
-  branch_head south${lane}_free $riser_net
+  branch_head south${lane}_free $riser_net [list $pin_x $tap_y]
 
   set strip_net [clock_buffer cdist_strip${lane}_driver $driver_cell $pin_x $strip_y $riser_net]
   branch_head strip${lane}_free  $strip_net

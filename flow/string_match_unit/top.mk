@@ -10,6 +10,7 @@ TOP_RTL          := rtl/smu_pkg.sv rtl/$(TOP).sv rtl/reset_sync.sv rtl/sync_cell
                     rtl/load_register.sv rtl/beat_sequencer.sv rtl/lane_carry.sv \
                     rtl/match_tracker.sv rtl/result_queue.sv
 TOP_SDC          ?= constraints/$(TOP)$(call grade_suffix,$(TOP_FLOW_GRADE)).func.sdc
+TOP_ECO_SDC      ?= constraints/$(TOP)$(call grade_suffix,$(TOP_ECO_GRADE)).func.sdc
 TOP_NETLIST      := $(TOP_DIR)/synth/$(TOP).v
 TOP_RESULTS      := $(TOP_DIR)/results/asap7/$(TOP)/base
 TOP_STAMPS       := $(TOP_DIR)/stamps
@@ -30,11 +31,18 @@ TOP_CTS_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/clock_distribution.
                        flow/$(TOP)/post_cts.tcl flow/$(TOP)/clock_heads.tcl flow/$(TOP)/lane_clocks.tcl
 TOP_GRT_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/post_grt.tcl flow/$(TOP)/clock_heads.tcl \
                        flow/$(TOP)/lane_clocks.tcl
-TOP_ROUTE_HOOKS     := flow/$(TOP)/post_route.tcl flow/$(TOP)/clock_heads.tcl flow/$(TOP)/lane_clocks.tcl
+TOP_ROUTE_HOOKS     := flow/$(TOP)/post_route.tcl flow/$(TOP)/clock_heads.tcl flow/$(TOP)/lane_clocks.tcl \
+                       flow/$(TOP)/eco_grade.tcl $(TOP_ECO_SDC)
 
 # The top's layout runs are pinned to six threads, so that a run repeats
 # exactly; run T17 was made so.
 TOP_THREADS      := 6
+
+# The faster grade's Vt swaps aim every path this far clear of its setup at
+# the slow corner on the flow's extraction, which read run T23 11 ps short
+# of sign-off; at most this many rounds.
+TOP_ECO_MARGIN   := 5
+TOP_ECO_ROUNDS   := 6
 
 top_flow          = $(call pnr_flow,$(TOP_CONFIG),$(TOP_DIR),SDC_FILE=$(abspath $(TOP_SDC)) \
                       TOP_BUILD_DIR=$(abspath $(TOP_DIR)) LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) \
@@ -136,8 +144,15 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sum
 $(TOP_STAMPS)/route.sum: $(TOP_CONFIG) $(TOP_ROUTE_HOOKS) FORCE
 	$(content_stamp)
 
+# The routed top, then the faster grade's Vt swaps on it in place
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	STAGE_ODB=$(abspath $@) ECO_SDC=$(abspath $(TOP_ECO_SDC)) LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) \
+	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	  $(call pnr_script_threads,flow/$(TOP)/eco_grade.tcl,$(TOP_THREADS)) \
+	  > $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log; exit 1)
+	@grep -E 'FLW-099[0-2]|FLW-0995' $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/lane_gds.sum
 	$(call top_flow,do-finish do-gds)

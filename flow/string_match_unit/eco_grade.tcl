@@ -1,0 +1,133 @@
+# ============================================================================
+# eco_grade.tcl -- Vt swaps for the faster grade on the routed top
+# ============================================================================
+# The top is built to the main grade's constraints. This stage reads the
+# routed database with the faster grade's constraints (ECO_SDC), takes the
+# extracted routes at the slow corner, and swaps each cell of logic on a
+# path below ECO_SETUP_MARGIN to its SLVT twin, a round at a time, until no
+# such path is left or no cell on them can be swapped. A Vt twin has the
+# same footprint and pins, so no wire changes. Registers, clock gates and
+# the clock network are left alone. Hold at the fast corner, in the grade's
+# constraints, may not fall below where it stood, nor below zero; the stage
+# stops with an error otherwise. The database is written back in place.
+
+set started      [clock seconds]
+set lib_dir      $::env(PLATFORM_DIR)/lib/NLDM
+set corners      {slow SS fast FF}
+
+define_corners {*}[dict keys $corners]
+dict for {corner process} $corners {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+    }
+  }
+  read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
+  read_liberty -corner $corner $::env(LANE_VIEW_DIR)/match_lane_$corner.lib
+}
+
+read_db $::env(STAGE_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+set margin       $::env(ECO_SETUP_MARGIN)
+set rounds       $::env(ECO_ROUNDS)
+set db           [ord::get_db]
+
+proc worst {side corner} {
+  return [worst_slack -corner $corner -$side]
+}
+
+# The SLVT twin of a cell of logic, or "" where there is none to take
+proc twin {cell} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base]} {
+    return ""
+  }
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TIE|TAP|FILL|DECAP)} $base]} {
+    return ""
+  }
+  if {[get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+    return ""
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_SL
+  if {[$::db findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+set setup_before [worst max slow]
+set hold_before  [worst min fast]
+utl::info FLW 990 [format "Grade constraints %s: setup %.1f ps (slow), hold %.1f ps (fast)." \
+  [file tail $::env(ECO_SDC)] $setup_before $hold_before]
+
+set swapped      {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+               -group_path_count 5000 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  set cells [dict create]
+  foreach path $paths {
+    # The data path only: a path's pins run from its endpoint back to the
+    # clock source, so those ahead of the launching register's clock pin;
+    # no cell of the clock network is taken
+    set pins [[$path path] pins]
+    set end  [expr {[llength $pins] - 1}]
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+      set pin [lindex $pins $index]
+      if {![get_property $pin is_hierarchical] && [get_property $pin is_register_clock]} {
+        set end [expr {$index - 1}]
+        break
+      }
+    }
+    foreach pin [lrange $pins 0 $end] {
+      if {[get_property $pin is_hierarchical]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  set count 0
+  dict for {name cell} $cells {
+    set master [twin $cell]
+    if {$master ne ""} {
+      lappend swapped [list $name [get_property $cell ref_name] $master]
+      replace_cell $cell $master
+      incr count
+    }
+  }
+  utl::info FLW 991 [format "Round %d: %d endpoints below %.1f ps, %d cells to SLVT, setup now %.1f ps." \
+    $round [llength $paths] $margin $count [worst max slow]]
+  if {$count == 0} {
+    break
+  }
+}
+
+set setup_after  [worst max slow]
+set hold_after   [worst min fast]
+utl::info FLW 992 [format "%d cells swapped in all; setup %.1f ps (slow), hold %.1f ps (fast), in %d s." \
+  [llength $swapped] $setup_after $hold_after [expr {[clock seconds] - $started}]]
+foreach entry $swapped {
+  lassign $entry name from to
+  utl::info FLW 993 "Swapped $name: $from -> $to."
+}
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  utl::error FLW 994 [format "Hold fell to %.1f ps (from %.1f ps) at the fast corner." $hold_after $hold_before]
+}
+if {$setup_after < $margin} {
+  utl::warn FLW 995 [format "Setup stays %.1f ps, below the margin of %.1f ps." $setup_after $margin]
+}
+
+write_db $::env(STAGE_ODB)
