@@ -128,3 +128,70 @@ In mode ``shift`` the clock runs at 10 ns and the top gives every port
 4.0 ns. Only the scan chains cross the lane's edge there. Every lane port is
 given the top's 4.0 ns plus the top's wire and clock terms (228 ps),
 rounded up to 4.25 ns, and the lane keeps 5.72 ns for its own part.
+
+7 The 1.133 GHz grade
+=====================
+
+The faster grade of the String-Match Unit Architecture Plan, section 12,
+runs ``core_clk`` at 882 ps, which leaves 854 ps for each path after the
+setup uncertainty. Its budgets are derived from the boundary paths as built
+rather than from the planned terms of section 2: the release 1.1 layouts
+(lane run L7, top run T23) were timed at 882 ps with the hand-off
+parasitics, flat across the hierarchy and the lane alone, and
+``scripts/derive_budgets.py`` splits each path from the two slacks. For
+each port group, with B the budget that the lane was timed with:
+
+==========  =====================================================================
+Share       Derivation
+==========  =====================================================================
+L           854 - B - (the lane's worst slack through the group's ports)
+E           854 - L - (the worst flat slack through the group's pins, all lanes)
+M           854 - E - L, which is the flat slack
+Budget      E + M/2, rounded to 10 ps
+==========  =====================================================================
+
+Flat timing counts the clock variation of the distribution as built
+(String-Match Unit Design Plan, section 9): a path from a lane to a top
+register parts at the lane's tap, one from the centre branch to a lane at
+the root, so the derates act on the whole clock path from that point. E
+therefore carries the clock OCV of each path, which the terms of section 2
+took as 8 ps a side. The first budgets B were those of the main grade
+scaled by 882/937 and lowered to 10 ps.
+
+The figures below come from the flat timing and the lane's hand-off timing
+in mode ``func`` at the slow corner, at 882 ps (run record
+runs/grade_1133.rst, section 2), in ps.
+
+=================  ======  ==========  ==========  ======  ======  ======  ======
+Ports              B       Lane slack  Flat slack  E       L       M       Budget
+=================  ======  ==========  ==========  ======  ======  ======  ======
+``command``        540     95.2        79.9        555     219     80      600
+``hold``           490     66.5        81.3        475     298     81      520
+``rst``            520     32.7        68.5        484     301     68      520
+``wr_data``        460     172.7       485.1       148     221     485     390
+``class_table``    540     100.6       79.5        561     213     79      600
+``carry_in``       530     106.6       110.1       526     217     110     580
+``end_state``      470     230.2       148.2       552     154     148     630
+``result``         410     261.9       559.4       112     182     559     390
+``first_match``    540     180.2       41.0        679     134     41      700
+``scan_out``       720     35.2        143.5       612     99      143     680
+=================  ======  ==========  ==========  ======  ======  ======  ======
+
+Where the margin is large, as on the load data and the result slice, the
+lane's budget falls below the main grade's, since half of a margin of 485
+or 559 ps goes to the lane. ``first_match`` leaves the least, 41 ps in all:
+the top takes 679 ps of the path from lane 0, against the 407 ps planned
+in section 4, because the path runs from lane 0 at the west end to the
+tracking registers on the branch of lane 7's tap at the east end, where
+section 4 placed them at the centre of the south band. The ``scan_out`` row is the chain end's
+path to the top's ``scan_out`` pins under the top's catch-all output budget
+of 485 ps, which holds in mode ``func`` in both grades; 143 ps are left
+in all. The scan inputs keep the derivation of section 6 with the top's
+443 ps: E = 443 + 228 = 671, L = 53, M = 130, budget 740 ps.
+
+The budgets stand in ``constraints/grades.toml``, from which
+``scripts/gen_constraints.py`` writes the lane's constraints and its
+sign-off table for the grade (``constraints/match_lane_1133.func.sdc``,
+``signoff/match_lane_1133.ports.toml``). The catch-all budgets of the lane's
+other ports follow the top's limits of the grade, 443 ps in and 485 ps
+out. Shift mode is the same in both grades.

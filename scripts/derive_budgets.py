@@ -95,7 +95,7 @@ def main():
     print(f"lane: {args.lane_log}")
     print()
     head = ("Ports", "B", "Lane slack", "Flat slack", "E", "L", "M", "Budget")
-    widths = (14, 6, 10, 10, 6, 6, 6, 6)
+    widths = (17, 6, 10, 10, 6, 6, 6, 6)
     rule = "  ".join("=" * w for w in widths)
     print(rule)
     print("  ".join(f"{h:<{w}}" for h, w in zip(head, widths)))

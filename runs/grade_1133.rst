@@ -1,0 +1,108 @@
+.. ===========================================================================
+.. grade_1133.rst -- runs of the 1.133 GHz grade
+.. ===========================================================================
+
+===================================
+Runs of the 1.133 GHz Grade (882 ps)
+===================================
+
+1 Purpose
+=========
+
+The String-Match Unit Architecture Plan, section 12, adds a grade at
+1.133 GHz (``core_clk`` at 882 ps) to be signed off on the same layout as
+the main grade at 937 ps. This record holds each run that decided
+something on the way, the failed ones too, in the order they were made.
+Every figure is at the slow corner for setup and the fast corner for hold
+unless said otherwise, in ps, with the hand-off parasitics (the vias'
+resistance) where flat timing or ``make clock-skew`` is named, and the
+sign-off command's own extraction where a sign-off run is named.
+
+2 Baseline: release 1.1 at 882 ps
+=================================
+
+The release 1.1 layouts (lane L7, top T23) from the release build of
+137d6e8 were timed with the grade's constraints and no layout change:
+``signoff run`` of both levels' 1133 configurations with ``--only timing``,
+flat timing in mode ``func`` at the slow corner, and the lane's hand-off
+timing. The lane carried first budgets, the main grade's scaled by
+882/937 and lowered to 10 ps (commit 74cba7d).
+
+===============================  ==============================================
+Check                            Result at 882 ps
+===============================  ==============================================
+Lane, sign-off timing            36 of 36 slack items pass; worst setup +32.9
+                                 (``rst`` to the hold gate 9 enable), worst
+                                 hold +4.9 (fast)
+Top, sign-off timing             35 of 36; one endpoint of 25,792 misses setup
+                                 by 1.3: ``u_sequencer.tag_kind_q[15]`` to
+                                 the clock gate of result entry 3, slice 7;
+                                 then +6.2 and +11.3 inside the sequencer
+Flat, ``func`` slow              setup -1.5 (one endpoint), hold +13.6
+===============================  ==============================================
+
+Flat timing grouped every endpoint below +20 ps by launching block,
+capturing block and the common point of the two clock paths
+(``scripts/path_classes.tcl``):
+
+=====  ======  ===============  ===================  ======================
+Paths  Worst   Launch           Capture              Common point
+=====  ======  ===============  ===================  ======================
+2      -1.5    ``u_sequencer``  ``u_results``        ``cdist_root``
+72     +1.6    ``u_results``    ``result_data`` pins ``cdist_root``
+2      +2.8    ``u_results``    ``scan_out`` pins    ``cdist_root``
+9      +5.8    ``u_sequencer``  ``u_sequencer``      centre branch head
+=====  ======  ===============  ===================  ======================
+
+The one failing class is the sequencer's tag to the clock gates of slice
+7: the path crosses 430 um from the centre branch to the strip's gated
+branch under lane 7 through a chain of four ``BUFx3`` and one ``BUFx4f``
+at 80 to 95 ps slew, and a gate's enable is checked at the gate's clock
+pin, about 200 ps ahead of the registers behind it. The port paths lose
+only the difference of their budgets (22 to 30 ps) rather than the 55 ps
+of the period, so flat timing stood at -1.5 ps, not the plan's estimate
+of -27 ps; the lane and top estimates of about -5 ps came out +32.9 and
+-1.3 ps.
+
+The lane's port budgets of the grade were derived from these sessions
+(doc/budgets.rst section 7), and the lane's sign-off timing with them
+passes all 36 slack items (run record in section 3).
+
+3 Lane
+======
+
+* L9: the lane synthesized and laid out to the grade's first budgets at
+  882 ps (``LANE_FLOW_GRADE=1133``). Synthesis mapped 12,203 cells (L7:
+  12,291) at +55.2 ps on its estimate; the routed flow read setup +31.1 ps
+  at the slow corner, against L7's +32.9 ps at sign-off under the same
+  budgets. Not kept: it gains nothing on L7, and a new lane moves the
+  lane's views and the top's clock constants (review finding G7).
+* L7 with the derived budgets: ``signoff run signoff/match_lane_1133.toml
+  --only timing``: 36 of 36 slack items pass. The lane is built to the
+  main grade's constraints (``LANE_FLOW_GRADE=1067``) and rebuilds
+  byte-equal to run L7 (DEF, netlist, SPEF); its views are unchanged.
+
+4 Top
+=====
+
+* T24: the top synthesized (22,841 cells, 21,915 for T23) and laid out
+  to the grade's constraints with release 1.1's scripts and margins
+  (``TOP_FLOW_GRADE=1133``). The flow's routed repair read +26.0 ps setup,
+  but the south branch (tracking and carry, 28 registers) came 39.7 ps
+  past its aim on the extracted routes with no balance cell left: its head
+  stood 315 um from lane 7's riser, and the unbroken input broke the slew
+  limit by 14% (``cdist_south7_free_head/A``). Routed hold before repair
+  read -48.7 ps. Stopped there.
+* T25: T24 with repeaters every 125 um ahead of a south head
+  (``CLOCK_HEAD_SPAN``). The south branch met its aim (-5.1 ps) and the
+  routed repair read +26.6 ps setup and +8.1 ps hold. Flat timing: setup
+  +17.5 at 882 ps and +45.5 at 937 ps (``func`` slow), but hold -4.5 ps at
+  the fast corner in both modes and grades (``scan_in[59]`` to a strip 3
+  register's scan input). ``make clock-skew``: port registers within 18.7
+  (slow), 20.3 (typical) and 30.6 ps (fast), the last over the plan's 30 ps:
+  the centre branch, 13 balance cells, ran 29 ps ahead of the mean at the
+  fast corner (G1); worst lane boundary pairs 30.8 / 43.5 / 54.7 ps. Sign-off
+  timing (``--only timing``) at both grades: setup passes, hold fails by
+  4.6 ps on the same scan input at the fast corner in both modes. Not kept:
+  it costs the main grade its hold and the fast corner's port-register
+  window.
