@@ -6,10 +6,11 @@
 # extracted routes at the slow corner, and swaps each cell of logic on a
 # path below ECO_SETUP_MARGIN to its SLVT twin, a round at a time, until no
 # such path is left or no cell on them can be swapped. A Vt twin has the
-# same footprint and pins, so no wire changes. Registers, clock gates and
-# the clock network are left alone. Hold at the fast corner, in the grade's
-# constraints, may not fall below where it stood, nor below zero; the stage
-# stops with an error otherwise. The database is written back in place.
+# same footprint and pins, so no wire changes. Registers, clock gates, the
+# clock network and the hold repair's cells are left alone. Hold at the
+# fast corner, in the grade's constraints, may not fall below where it
+# stood, nor below zero; the stage stops with an error otherwise. The
+# database is written back in place.
 
 set started      [clock seconds]
 set lib_dir      $::env(PLATFORM_DIR)/lib/NLDM
@@ -52,6 +53,10 @@ proc twin {cell} {
     return ""
   }
   if {[get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+    return ""
+  }
+  # Cells of the hold repair keep their delay
+  if {[string match hold* [get_full_name $cell]]} {
     return ""
   }
   set inst [[ord::get_db_block] findInst [get_full_name $cell]]
