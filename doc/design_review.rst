@@ -317,3 +317,105 @@ rejected with the reasons given.
        through one result-queue entry, before the next; 10 changes of
        branch in 23 chains.
      - shift-mode hold of the top's sign-off, ``make scan-top`` (run T23)
+
+5 Release 1.2 review
+====================
+
+The 1.133 GHz grade (doc/plan.rst section 12) was reviewed against the
+requirements, the plan with its section 12 and the grade's limits before
+the first script, by working cases through them. The table below lists the
+findings and where each is covered; G6 needed no change, for the reason
+given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The centre branch runs 30 ps early at the fast corner on run T23.
+       Buffers are about 2.3 times faster there, so balance cells that
+       close 30 ps at the fast corner add 60 to 78 ps at the slow one: the
+       centre's port registers move out to +65 ps of the mean arrival
+       (limit 30 ps), and the worst top path goes negative.
+     - serious
+     - Balance cells are no setup means: the branches stay balanced at the
+       slow corner, as in release 1.1, and no cell is added for the fast
+       corner. R8 at the fast corner is measured again and stays open.
+     - ``make clock-skew`` at all three corners and the port registers at
+       every corner on the new layout (runs/grade_1133.rst section 5)
+   * - G2
+     - A sequencer register copied for lane 7 but left in ``u_sequencer``
+       goes to the centre branch by module, 430 um from its loads, and its
+       path to slice 7 still parts at the root; synthesis also merges equal
+       registers unless they are kept.
+     - serious
+     - A copy is instantiated in its slice's hierarchy and kept, so that it
+       joins that slice's branch, and the path into it is budgeted. No
+       copy was needed: the means before it closed the grade.
+     - runs/grade_1133.rst section 4: the failing classes at 882 ps and the
+       means that closed them
+   * - G3
+     - With the means used up, flat timing at 0.882 ns could stay negative;
+       signed off as one, both grades would then fail, and the main grade
+       would ship on a layout changed for nothing.
+     - serious
+     - The faster grade has configurations and a make target of its own
+       (``signoff/*_1133.toml``, ``make signoff-1133``). The new layout
+       replaces release 1.1's only if it meets every 1.067 GHz figure;
+       a grade figure that three attempts miss stays open for that grade.
+     - runs/release_1_2.rst: both grades' verdicts and the layout chosen
+   * - G4
+     - The static drop and power at the faster grade taken with 2.5 mW a
+       bank and a workload run at 0.937 ns give the slower grade's figures.
+     - moderate
+     - The grade's lane limits give 2.66 mW a bank; the grade's design
+       description (``designs/*_1133.json``, generated) sets the period at
+       which the workload runs to 0.882 ns.
+     - the grade's power and ir checks, with ``workload_ns`` from the run
+       at 0.882 ns (runs/release_1_2.rst)
+   * - G5
+     - The reset and synchronizer ``set_max_delay 937`` bounds are 1.06
+       periods at 0.882 ns, so their written reason is false there.
+     - moderate
+     - Every bound written as one core period takes the grade's period:
+       the constraints of both grades are written from one source
+       (``constraints/source``, ``constraints/grades.toml``,
+       ``scripts/gen_constraints.py``).
+     - the grade's exceptions check in its sign-off; ``make
+       constraints-check`` in CI, with a fault case
+   * - G6
+     - In mode ``func`` the top's catch-all port entry holds ``scan_out``
+       to 485 ps in the faster grade, which leaves about 10 ps in the
+       lane's chain-end budget.
+     - minor
+     - No change to the limits, which apply the catch-all in both grades.
+       The chain ends stand at their ports, and the lane's ``scan_out``
+       budget is derived again at 0.882 ns from the flat path (680 ps,
+       143 ps of margin in all on release 1.1's layouts).
+     - doc/budgets.rst section 7; the grade's sign-off slack on the scan
+       outputs
+   * - G7
+     - The lead of a lane's boundary registers (17 ps) and the branch aims
+       were read from run L7's view; a lane built again at 0.882 ns has
+       another tree.
+     - minor
+     - The lane stays run L7, which meets the faster grade as built (run
+       L9, the lane built at 0.882 ns, was no better), so the constants
+       hold; a new lane would have them measured again from its view.
+     - runs/grade_1133.rst sections 2 and 3; the branch insertion of the
+       new layout
+   * - G8
+     - The carry path parts at the root under the release 1.1 structure,
+       so its clock OCV is about 50 ps, and the ``result_data`` port path
+       pays about 49 ps; planned slack at 0.882 ns falls to about +39 ps
+       and +27 ps.
+     - minor
+     - The lane budgets of the grade are derived from the flat boundary
+       paths, which carry the clock OCV of the structure as built.
+     - doc/budgets.rst section 7 against the first slow-corner paths at
+       0.882 ns (runs/grade_1133.rst section 2)

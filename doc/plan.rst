@@ -441,3 +441,55 @@ load register lost its clock gate because ``load_valid`` missed its budget
 at the slow corner (run T14), and the assertions wait for the first reset
 because gate simulation from an all-ones start fired them before the reset
 synchronizer had flushed the power-up state.
+
+13 The 1.133 GHz grade
+======================
+
+The unit has a second speed grade, at 1.133 GHz (``core_clk`` at 882 ps),
+signed off on the same layout as the main grade at 937 ps (String-Match
+Unit Architecture Plan, section 12). The function, pins, outlines, bench
+and latencies are those of the main grade.
+
+13.1 Constraints
+----------------
+
+Both grades' constraints come from one source: ``constraints/source``
+holds each level's constraints in both modes with the grade's figures as
+fields, and ``constraints/grades.toml`` the figures (period, link budgets,
+lane port budgets). ``scripts/gen_constraints.py`` writes them, with the
+lane's sign-off port table and each grade's design description, whose
+first clock sets the period at which the workload runs (``make
+constraints``; CI checks that the committed files are what it writes).
+Every bound written as one core period (the reset pins and the
+synchronizers' ``set_max_delay``) takes the grade's period. The lane's
+budgets of the grade are derived from the boundary paths as built
+(doc/budgets.rst section 7).
+
+13.2 Layout
+-----------
+
+Timed at 882 ps with no change, the release 1.1 layouts missed by one
+path: the sequencer's tag to the clock gates of strip slice 7, -1.3 ps at
+the top's sign-off and -1.5 ps flat; the lane met with its derived
+budgets (runs/grade_1133.rst section 2). The cheapest means were tried in
+order:
+
+1. Both levels synthesized and laid out to the grade's constraints, with
+   release 1.1's scripts and margins. The lane (run L9) came out no better
+   than run L7, so the lane stays L7 and its views and the top's clock
+   constants with it. The top (runs T24, T25) met setup at both grades, but
+   missed hold by 4.6 ps at the fast corner and stretched the port
+   registers to 30.6 ps of the mean there, so it would have cost the main
+   grade two figures.
+2. SLVT cells on the failing paths of run T23: the top is built to the main
+   grade's constraints as before, and a scripted stage after the detailed
+   route (``flow/string_match_unit/eco_grade.tcl``) times the routed top
+   with the faster grade's constraints on the flow's extraction and swaps
+   each cell of logic on a path below 5 ps of setup to its SLVT twin, one
+   round at a time. Twins share footprint and pins, so no wire changes;
+   registers, clock gates and the clock network are not touched, and the
+   stage stops if hold at the fast corner falls below zero. On run T26 it
+   swapped 21 cells in one round (-7.3 to +10.5 ps on the flow's
+   extraction, hold unchanged at +8.3 ps).
+
+No register was duplicated (the third means): none was needed.

@@ -47,6 +47,10 @@ T20    top        riser drivers, routed balance     GDS        +25.5            
 T21    top        trunk of clock inverters          GDS        +25.4            0            +8.0    n/k [4]_  0    7,492     top_clock
 T22    top        own riser for gated registers     GDS        +14.9            0            +6.7    n/k [4]_  0    7,411     top_clock
 T23    top        gates over their registers        GDS        +50.3 sign-off   0            +6.5    n/k [4]_  0    7,099     top_clock
+L9     lane       built at 882 ps, not kept         GDS        +31.1 at 882     0            -       -         -    n/k [5]_  grade_1133
+T24    top        built at 882 ps, not kept         GDS        +26.0 at 882     0            +8.1    n/k [4]_  0    7,243     grade_1133
+T25    top        T24, south head repeaters         GDS        +26.6 at 882     0            +8.1    n/k [4]_  0    7,190     grade_1133
+T26    top        T23, Vt swaps for 882 ps [6]_     GDS        +10.5 at 882     0            +8.3    n/k [4]_  0    7,099     grade_1133
 =====  =========  ================================  =========  ===============  ===========  ======  ========  ===  ========  ===================
 
 Runs T9 to T12 repaired the routed database and buffered ports that the
@@ -75,7 +79,15 @@ T20    11,997      528.4                496.8 to 567.7
 T21    14,246      513.4                468.6 to 564.9
 T22    13,745      509.9                473.6 to 567.5
 T23    9,169       489.0                468.3 to 504.0
+T24    11,312      n/k [7]_             n/k [7]_
+T25    11,152      491.7                n/k [7]_
+T26    9,169       489.0                468.3 to 504.0
 =====  ==========  ===================  =========================
+
+The SLVT share of the top's cells (``scripts/check_vt_share.py`` on the
+routed DEF) is 6.2% on run T23, 7.4% on run T24 (3,309 of 44,440 cells),
+and 6.3% on run T26 (2,589 of 41,391); run T25's DEF was not kept. The
+lane of run L7 has 0.1%.
 
 Hold cells are the cells that the hold repair inserted (named ``hold*``)
 and that remain in the routed layout, as the flow's final report counts
@@ -106,6 +118,15 @@ reads the hand-off parasitics.
 .. [4] The global router's log of runs T18 to T23 gives overflow only for
    its passes, not a final figure in the form of the earlier runs'; each
    run's detailed route ended with no violation.
+.. [5] Run L9's routed DEF was replaced by the rebuild of run L7 in the
+   same build folder; its logs and reports are kept.
+.. [6] Run T26's figures are those of its Vt-swap stage on the flow's
+   extraction at 882 ps. Flat timing reads +1.6 ps setup and +5.5 ps hold
+   at 882 ps and +27.8 ps and +5.5 ps at 937 ps (runs/grade_1133.rst,
+   section 5); its sign-off figures are in runs/release_1_2.rst.
+.. [7] Run T24 was not timed with the hand-off parasitics. Run T25's mean
+   is from ``make clock-skew``, whose range was read by branch only
+   (runs/grade_1133.rst, section 4).
 .. [3] The sign-off run on T14 ended during extraction, before any clock
    arrival was written, and the flow's own reports of the run were
    overwritten.

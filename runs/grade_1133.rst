@@ -106,3 +106,45 @@ passes all 36 slack items (run record in section 3).
   4.6 ps on the same scan input at the fast corner in both modes. Not kept:
   it costs the main grade its hold and the fast corner's port-register
   window.
+* T26, kept: run T23 rebuilt unchanged through the detailed route (the
+  top built to the main grade's constraints; the netlist of synthesis and
+  the lane views equal release 1.1's), then the scripted Vt swaps for the
+  grade (``flow/string_match_unit/eco_grade.tcl``, margin 5 ps on the
+  flow's extraction). Round 1: 6 endpoints below the margin, 21 cells of
+  logic to SLVT (the sequencer's tag path to the slice 7 gates and two
+  paths inside the sequencer), setup -7.3 to +10.5 ps at 882 ps on the
+  flow's extraction, hold +8.3 ps at the fast corner unchanged. The DEF
+  differs from T23's in those 21 cell masters alone, so the wires, the
+  clock network and every clock figure are T23's. A trial at a 15 ps margin
+  found 4 more endpoints and took a hold cell with them; the stage now
+  leaves the hold repair's cells alone, and the release keeps 5 ps.
+
+5 Run T26 across the grades
+===========================
+
+Flat timing (``make flat-timing``, both modes, slow and fast corners, hand-off
+parasitics), all 8 sessions pass:
+
+=====  ======================  =====================  ===============================
+Grade  Setup (``func``, slow)  Hold (fast, both modes)  Worst setup class (flat)
+=====  ======================  =====================  ===============================
+1067   +27.8                   +5.5                   port paths, as release 1.1
+1133   +1.6                    +5.5                   ``u_results`` to the
+                                                      ``result_data`` pins, parting
+                                                      at ``cdist_root`` (72 paths)
+=====  ======================  =====================  ===============================
+
+At 882 ps the sequencer's path to the slice 7 gates went from -1.5 to
++12.1 ps flat. The ``result_data`` port paths read +1.6 ps flat, where the
+flow's extraction read them above +15 ps and left them unswapped: the flat
+sessions count the budgets from the hand-off constraints' reference
+register, picked with all corners loaded, the flow from the one that the
+sign-off command's helper picks in its own session.
+
+The clock network is run T23's, so ``make clock-skew`` reads T23's figures
+at every corner (the clock report does not depend on the period): port
+registers within 20.7, 16.5 and 26.3 ps of the mean at the slow, typical
+and fast corners (limit 30); mean insertion of the top's registers 489.0,
+376.7 and 311.9 ps; worst lane boundary pairs 34.9, 42.0 and 53.9 ps
+(R8, open; review finding G1 forbids balance cells for the fast corner).
+SLVT share: top 6.3% (2,589 of 41,391 cells, T23 6.2%), lane 0.1%.
