@@ -15,6 +15,22 @@ match_lane,setup_slack_ns,0.050015
 match_lane,synth_cells,12291
 match_lane,timed_endpoints,13832
 match_lane,wire_length_um,248807
+match_lane_1133,bench_beats_per_cycle,1
+match_lane_1133,bench_collide_beats_per_cycle,1
+match_lane_1133,bench_latency_cycles,10
+match_lane_1133,bench_records_beats_per_cycle,1
+match_lane_1133,cell_area_um2,2436.86
+match_lane_1133,core_area_um2,16239.8
+match_lane_1133,die_area_um2,16800.8
+match_lane_1133,excepted_endpoints,6
+match_lane_1133,exceptions,3
+match_lane_1133,hold_slack_ns,0.004921
+match_lane_1133,period_ns,0.882
+match_lane_1133,power_mw,32.0727
+match_lane_1133,setup_slack_ns,0.019958
+match_lane_1133,synth_cells,12291
+match_lane_1133,timed_endpoints,13832
+match_lane_1133,wire_length_um,248807
 string_match_unit,bench_beats_per_cycle,1
 string_match_unit,bench_collide_beats_per_cycle,1
 string_match_unit,bench_latency_cycles,10
@@ -33,3 +49,21 @@ string_match_unit,synth_cells,21915
 string_match_unit,throughput_gbps,273.212
 string_match_unit,timed_endpoints,55878
 string_match_unit,wire_length_um,599304
+string_match_unit_1133,bench_beats_per_cycle,1
+string_match_unit_1133,bench_collide_beats_per_cycle,1
+string_match_unit_1133,bench_latency_cycles,10
+string_match_unit_1133,bench_records_beats_per_cycle,1
+string_match_unit_1133,cell_area_um2,6875.77
+string_match_unit_1133,core_area_um2,215405
+string_match_unit_1133,die_area_um2,218240
+string_match_unit_1133,excepted_endpoints,564
+string_match_unit_1133,exceptions,26
+string_match_unit_1133,hold_slack_ns,0.006518
+string_match_unit_1133,max_delays_ns,0.882
+string_match_unit_1133,period_ns,0.882
+string_match_unit_1133,power_mw,272.197
+string_match_unit_1133,setup_slack_ns,0.012322
+string_match_unit_1133,synth_cells,21915
+string_match_unit_1133,throughput_gbps,290.249
+string_match_unit_1133,timed_endpoints,55878
+string_match_unit_1133,wire_length_um,599304
