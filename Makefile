@@ -608,7 +608,7 @@ clock-skew: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 	    log=$(FLAT_DIR)/skew_$${level}_$${corner}.log; \
 	    start=$$(date +%s); \
 	    $(FLAT_INPUTS) SKEW_LEVEL=$$level REPORT_CORNER=$$corner \
-	    SKEW_SDC=$(abspath $(FLAT_SDC_DIR))/$$design$(SUFFIX).func.sdc \
+	    SKEW_SDC=$(abspath $(FLAT_SDC_DIR))/$${design}$(SUFFIX).func.sdc \
 	      $(call pnr_script_threads,scripts/clock_skew.tcl,$(FLAT_THREADS)) > $$log 2>&1; rc=$$?; \
 	    $(call flat_verdict,SKEW,$$log); \
 	    sessions=$$((sessions + 1)); \

@@ -363,7 +363,7 @@ handoff-sta: handoff $(HANDOFF_LIBS)/copied
 	    done; \
 	  done; \
 	  wait; \
-	  $(PYTHON) scripts/check_handoff_sta.py build/signoff/$$level$(SUFFIX)/report.json \
+	  $(PYTHON) scripts/check_handoff_sta.py build/signoff/$${level}$(SUFFIX)/report.json \
 	    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STA_DIR)/$${level}$(SUFFIX)_$(mode)_*.log) || status=1; \
 	done; \
 	exit $$status
