@@ -156,7 +156,7 @@ register parts at the lane's tap, one from the centre branch to a lane at
 the root, so the derates act on the whole clock path from that point. E
 therefore carries the clock OCV of each path, which the terms of section 2
 took as 8 ps a side. The first budgets B were those of the main grade
-scaled by 882/937 and lowered to 10 ps.
+scaled by 882/937 and rounded to 10 ps.
 
 The figures below come from the flat timing and the lane's hand-off timing
 in mode ``func`` at the slow corner, at 882 ps (run record

@@ -321,7 +321,7 @@ rejected with the reasons given.
 5 Release 1.2 review
 ====================
 
-The 1.133 GHz grade (doc/plan.rst section 12) was reviewed against the
+The 1.133 GHz grade (doc/plan.rst section 13) was reviewed against the
 requirements, the plan with its section 12 and the grade's limits before
 the first script, by working cases through them. The table below lists the
 findings and where each is covered; G6 needed no change, for the reason
@@ -357,8 +357,8 @@ given.
      - A copy is instantiated in its slice's hierarchy and kept, so that it
        joins that slice's branch, and the path into it is budgeted. No
        copy was needed: the means before it closed the grade.
-     - runs/grade_1133.rst section 4: the failing classes at 882 ps and the
-       means that closed them
+     - runs/grade_1133.rst sections 2 and 4: the failing classes at 882 ps
+       and the means that closed them
    * - G3
      - With the means used up, flat timing at 0.882 ns could stay negative;
        signed off as one, both grades would then fail, and the main grade

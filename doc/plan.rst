@@ -477,10 +477,11 @@ order:
 1. Both levels synthesized and laid out to the grade's constraints, with
    release 1.1's scripts and margins. The lane (run L9) came out no better
    than run L7, so the lane stays L7 and its views and the top's clock
-   constants with it. The top (runs T24, T25) met setup at both grades, but
-   missed hold by 4.6 ps at the fast corner and stretched the port
-   registers to 30.6 ps of the mean there, so it would have cost the main
-   grade two figures.
+   constants with it. The top (runs T24, T25) met setup at 0.882 ns but
+   missed hold: run T24 by 5.2 ps on the flow's report, its south branch
+   40 ps past its aim, and run T25, with that branch mended, by 4.6 ps at
+   the fast corner at both grades, with the port registers 30.6 ps from the
+   mean there. Either would have cost the main grade figures.
 2. SLVT cells on the failing paths of run T23: the top is built to the main
    grade's constraints as before, and a scripted stage after the detailed
    route (``flow/string_match_unit/eco_grade.tcl``) times the routed top

@@ -47,9 +47,9 @@ T20    top        riser drivers, routed balance     GDS        +25.5            
 T21    top        trunk of clock inverters          GDS        +25.4            0            +8.0    n/k [4]_  0    7,492     top_clock
 T22    top        own riser for gated registers     GDS        +14.9            0            +6.7    n/k [4]_  0    7,411     top_clock
 T23    top        gates over their registers        GDS        +50.3 sign-off   0            +6.5    n/k [4]_  0    7,099     top_clock
-L9     lane       built at 882 ps, not kept         GDS        +31.1 at 882     0            -       -         -    n/k [5]_  grade_1133
-T24    top        built at 882 ps, not kept         GDS        +26.0 at 882     0            +8.1    n/k [4]_  0    7,243     grade_1133
-T25    top        T24, south head repeaters         GDS        +26.6 at 882     0            +8.1    n/k [4]_  0    7,190     grade_1133
+L9     lane       built at 882 ps, not kept         GDS        +31.1 at 882     0            +9.2    -         -    2,538     grade_1133
+T24    top        built at 882 ps, not kept         GDS        +17.0 at 882     0            -5.2    n/k [4]_  0    7,242     grade_1133
+T25    top        T24, south head repeaters         GDS        +26.6 at 882     0            +8.1    n/k [4]_  0    7,189     grade_1133
 T26    top        T23, Vt swaps for 882 ps [6]_     GDS        +10.5 at 882     0            +8.3    n/k [4]_  0    7,099     grade_1133
 =====  =========  ================================  =========  ===============  ===========  ======  ========  ===  ========  ===================
 
@@ -99,7 +99,7 @@ on the copies of their routed layouts that their sign-off runs kept.
 The insertion delay is the latency of ``core_clk`` at each register's
 clock pin, midway between its early and late arrival, from the sign-off
 timing run at the slow corner (SS, mode func) on the sign-off extraction,
-and for runs T18 to T23 from ``make clock-skew`` on the hand-off
+and for runs T18 to T26 from ``make clock-skew`` on the hand-off
 parasitics, which equal the sign-off extraction. The hold cells of runs
 T18 to T23 were counted in their routed netlists as above.
 The table gives its mean and its range over the registers, 10,712 at the
@@ -118,15 +118,13 @@ reads the hand-off parasitics.
 .. [4] The global router's log of runs T18 to T23 gives overflow only for
    its passes, not a final figure in the form of the earlier runs'; each
    run's detailed route ended with no violation.
-.. [5] Run L9's routed DEF was replaced by the rebuild of run L7 in the
-   same build folder; its logs and reports are kept.
 .. [6] Run T26's figures are those of its Vt-swap stage on the flow's
    extraction at 882 ps. Flat timing reads +1.6 ps setup and +5.5 ps hold
    at 882 ps and +27.8 ps and +5.5 ps at 937 ps (runs/grade_1133.rst,
    section 5); its sign-off figures are in runs/release_1_2.rst.
 .. [7] Run T24 was not timed with the hand-off parasitics. Run T25's mean
-   is from ``make clock-skew``, whose range was read by branch only
-   (runs/grade_1133.rst, section 4).
+   is from ``make clock-skew`` (runs/grade_1133.rst, section 4); its range
+   over the registers was not kept.
 .. [3] The sign-off run on T14 ended during extraction, before any clock
    arrival was written, and the flow's own reports of the run were
    overwritten.
@@ -151,6 +149,15 @@ lane   L7, release build of 137d6e8         SIGNOFF PASS, 30 checks             
 top    T23, release build of 137d6e8        SIGNOFF PASS, 32 checks                     release_1_1
 lane   L7, release build, --release         SIGNOFF PASS, 30 checks                     release_1_1
 top    T23, release build, --release        SIGNOFF PASS, 32 checks                     release_1_1
+lane   L7, 1133 grade, recorded             SIGNOFF PASS, 29 checks                     grade_1133, section 6
+top    T26, 1133 grade, --only, recorded    FAIL: power and ir before the lane's run    grade_1133, section 6
+top    T26, 1133 grade, --only power,ir     PARTIAL, 2 checks, recorded                 grade_1133, section 6
+lane   L7, release build of d7f8d93         SIGNOFF PASS, 30 checks                     release_1_2
+top    T26, release build of d7f8d93        SIGNOFF PASS, 32 checks                     release_1_2
+lane   L7, 1133 grade, release build        SIGNOFF PASS, 30 checks                     release_1_2
+top    T26, 1133 grade, release build       SIGNOFF PASS, 32 checks                     release_1_2
+lane   L7, 1133 grade, --release            SIGNOFF PASS, 30 checks                     release_1_2
+top    T26, 1133 grade, --release           SIGNOFF PASS, 32 checks                     release_1_2
 =====  ===================================  ==========================================  ======================
 
 The figures of both runs are in signoff.csv, which the record check of the
