@@ -20,9 +20,91 @@ Release  Commit    Layouts        Change
 1.1      137d6e8   L7, T23        the top's clock distribution designed from the
                                   floorplan; lane views with the vias' resistance read
                                   by the top's layout too
+1.2      d7f8d93   L7, T26        the 1.133 GHz grade signed off on the same layout as
+                                  the main grade; both grades' constraints from one
+                                  source
 =======  ========  =============  ======================================================
 
-2 Release 1.1
+2 Release 1.2
+=============
+
+Release 1.2 of ``string_match_unit`` is commit d7f8d93. Its layouts are lane
+run L7, unchanged, and top run T26: run T23 of release 1.1 with 21 cells
+of logic swapped to their SLVT twins by a scripted stage after the
+detailed route, so that the same GDS meets a second grade at 1.133 GHz
+(String-Match Unit Architecture Plan, section 12; doc/plan.rst section 13).
+The RTL, pins, outlines, bench and latencies are those of release 1.1, and
+the main grade keeps every figure of release 1.1 but the top's SLVT share,
+which rose from 6.2% to 6.3%.
+
+2.1 What changed
+----------------
+
+=================================  ==============================================================
+Change                             Effect
+=================================  ==============================================================
+Constraints from one source        ``constraints/grades.toml`` and ``constraints/source``;
+                                   ``make constraints`` writes both grades' constraints, the
+                                   lane's port table and each grade's design description
+1133 grade configurations          ``signoff/*_1133.toml`` over the grade's locked limits;
+                                   ``make signoff-1133`` on the same build; CI's early sign-off
+                                   runs both grades
+Lane budgets of the 1133 grade     derived from the boundary paths as built (doc/budgets.rst
+                                   section 7)
+Vt swaps for the 1133 grade        ``flow/string_match_unit/eco_grade.tcl`` after the detailed
+                                   route: 21 cells, no wire changed
+Hand-off set                       both grades' constraints in both modes; ``make handoff-sta``
+                                   at both grades
+=================================  ==============================================================
+
+2.2 Signed off
+--------------
+
+Both levels have SIGNOFF PASS at both grades in the whole runs of the
+release build (runs/release_1_2.rst): ``make signoff`` at 0.937 ns and
+``make signoff-1133`` at 0.882 ns, on the same GDS, with the lock, the
+die-area goals and every figure of runs/signoff.csv found again.
+Run with ``--release`` on the same build, the 1133 grade reads:
+
+.. code-block:: text
+
+   SIGNOFF PASS match_lane_1133: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS string_match_unit_1133: 32 passed; not applicable: frozen, antenna
+
+The main grade's release-bar runs on this build had not ended when this
+note was written (runs/release_1_2.rst section 5).
+
+========================================  ==================  ==================  ==================
+Figure                                    1.1 (T23), 0.937    1.2 (T26), 0.937    1.2 (T26), 0.882
+========================================  ==================  ==================  ==================
+Lane setup and hold slack                 +50.0, +4.9 ps      +50.0, +4.9 ps      +20.0, +4.9 ps
+Top setup and hold slack, both modes      +50.3, +6.5 ps      +50.3, +6.5 ps      +12.3, +6.5 ps
+Flat setup and hold across the hierarchy  +27.8, +5.5 ps      +27.8, +5.5 ps      +1.6, +5.5 ps
+Throughput                                273.2 GB/s          273.2 GB/s          290.2 GB/s
+Power, workload at TT                     257.3 mW            257.3 mW            272.2 mW
+Static drop, lane and top                 0.40%, 1.10%        0.40%, 1.10%        0.42%, 1.16%
+SLVT share of the top                     6.2%                6.3%                6.3%
+Hold cells at the top                     9,169               9,169               9,169
+Top registers' insertion, slow, mean      489.0 ps            489.0 ps            489.0 ps
+========================================  ==================  ==================  ==================
+
+The hand-off set, timed in OpenSTA from its own files, gives every worst
+slack of both levels, modes and corners within 1.3 ps of the sign-off runs
+at each grade.
+
+2.3 Open
+--------
+
+The two items of the plan that release 1.1 left open stay open in both
+grades, since release 1.2 keeps its clock network: a lane's boundary
+registers and the top registers facing them should be clocked within
+10 ps (design review R8; 34.9, 42.0 and 53.9 ps at the slow, typical and
+fast corners), and the trunk should reach the lane pins within 200 ps
+(226 to 235 ps). Review finding G1 rules out balance cells set for the
+fast corner, and no balance element that tracks the lane's tree across
+corners was found.
+
+3 Release 1.1
 =============
 
 Release 1.1 of ``string_match_unit`` is commit 137d6e8. Its layouts are
@@ -31,7 +113,7 @@ rebuilt from that commit in a clean clone with an empty build folder, to
 the same DEF, netlist and parasitics. The RTL, pins, outlines, limits and
 bench are release 1.0's; the RTL is frozen at commit 9c7509e.
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 The table below lists the changes against release 1.0.
@@ -54,7 +136,7 @@ are clocked about 360 ps earlier at the slow corner than in release 1.0,
 and the hand-off timing views carry the new insertion at the clock pin
 (doc/integration.rst section 4).
 
-2.2 Signed off
+3.2 Signed off
 --------------
 
 Both levels have SIGNOFF PASS in the whole runs of the release build
@@ -86,7 +168,7 @@ The lane's figures are release 1.0's: setup +50.0 ps, hold +4.9 ps,
 own files, gives every worst slack of both levels, modes and corners
 within 1.3 ps of the sign-off runs.
 
-2.3 Open
+3.3 Open
 --------
 
 Two items of the plan are open and listed in signoff/pending, so the unit
@@ -100,10 +182,10 @@ takes 226 to 235 ps after three routed trunks, since each of its five
 stages takes 30 to 40 ps and the router lays it at the default width
 (runs/top_clock.rst).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ``string_match_unit`` is commit 4c9e96a.
@@ -113,7 +195,7 @@ folder, to the same DEF, netlist and parasitics. Later commits change
 only the documents and the run records. The RTL is frozen at commit
 9c7509e.
 
-3.2 Hand-off set
+4.2 Hand-off set
 ----------------
 
 ``make handoff`` builds the set into ``build/handoff``:
@@ -135,7 +217,7 @@ File                                Content
 
 doc/integration.rst lists the files and how the set was checked.
 
-3.3 Signed off
+4.3 Signed off
 --------------
 
 Both levels have SIGNOFF PASS in the whole runs of the release build,
@@ -169,7 +251,7 @@ runs. The reset check, scan shift through all 72 chains, flat timing and
 the floorplan, utilization, SLVT and channel checks pass
 (runs/release.rst).
 
-3.4 Open
+4.4 Open
 --------
 
 One item of the plan is open. A lane's boundary registers and the top
@@ -189,15 +271,17 @@ vias' resistance, which the router's extraction leaves out. Sign-off and
 the hand-off read views written with it; the next top layout should read
 them too.
 
-4 Rebuilding
+5 Rebuilding
 ============
 
-Either release is rebuilt from its commit in a clean clone: ``git checkout
-137d6e8`` (release 1.1) or ``git checkout 4c9e96a`` (release 1.0), then
-``make signoff``, which builds both levels from the RTL to GDS, runs the
-sign-off command on the lane and then on the top, builds and times the
-hand-off set and runs the project's own checks. It needs the sign-off
-command ``signoff``, OpenROAD-flow-scripts with the ASAP7 platform in
-``$FLOW_HOME``, OpenROAD and OpenSTA, Verilator and Python 3;
-tools/README.rst lists the synthesis, layout, simulation and equivalence
-tools and their versions. ``make ci`` is the test command.
+Each release is rebuilt from its commit in a clean clone: ``git checkout
+d7f8d93`` (release 1.2), ``137d6e8`` (release 1.1) or ``4c9e96a`` (release
+1.0), then ``make signoff``, which builds both levels from the RTL to GDS,
+runs the sign-off command on the lane and then on the top, builds and
+times the hand-off set and runs the project's own checks at the main
+grade. For release 1.2, ``make signoff-1133`` then signs off the 1.133 GHz
+grade on the same build. It needs the sign-off command ``signoff``,
+OpenROAD-flow-scripts with the ASAP7 platform in ``$FLOW_HOME``, OpenROAD
+and OpenSTA, Verilator and Python 3; tools/README.rst lists the synthesis,
+layout, simulation and equivalence tools and their versions. ``make ci``
+is the test command.

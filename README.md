@@ -23,32 +23,73 @@ operations, result layouts, ordering rules) and [doc/plan.rst](doc/plan.rst)
 
 ## Status
 
-Release 1.1 is commit 137d6e8; release 1.0 is commit 4c9e96a
-([doc/release.rst](doc/release.rst) says what each holds and how to
-rebuild it). The figures below come from the layouts that `make signoff`
-rebuilt from commit 137d6e8 in a clean clone (lane run L7, top run T23,
-byte-equal to the working runs) and from the runs named in each row
-(`runs/release_1_1.rst`, `runs/top_clock.rst`, `runs/README.rst`). Later
-commits change only documents and run records.
+Release 1.2 is commit d7f8d93; release 1.1 is commit 137d6e8 and release
+1.0 commit 4c9e96a ([doc/release.rst](doc/release.rst) says what each
+holds and how to rebuild it). Release 1.2 signs off one layout at two
+speed grades: the requirements' 1.067 GHz (0.937 ns), the unit's main
+grade, and 1.133 GHz (0.882 ns) for cores paired with the DDR5-6800
+fabric (doc/plan.rst section 13). Its layouts are lane run L7 and top run
+T26, which is release 1.1's run T23 with 21 cells of logic swapped to SLVT
+by a scripted stage after the detailed route. The figures below come from
+the release build of commit d7f8d93 in a clean clone (runs/release_1_2.rst)
+and from the runs named in each row (`runs/grade_1133.rst`,
+`runs/README.rst`). Later commits change only documents and run records.
 
-**Both levels have SIGNOFF PASS**, in the whole runs of the release build:
-the lane 30 checks, the top 32 with the eight lanes as
-hardened macros, lock, die-area goals and record included. With the
-sign-off command's release bars (`--release`) the lane reads SIGNOFF PASS (30 checks) and the top SIGNOFF PASS (32 checks). The hand-off
-set stands on its own: timed in OpenSTA from the set alone, its 24 worst
-slacks lie within 1.3 ps of the sign-off runs (`make handoff-sta`).
+**Both levels have SIGNOFF PASS at both grades**, in the whole runs of the
+release build: at 0.937 ns the lane 30 checks and the top 32 (with the
+eight lanes as hardened macros, lock, die-area goals and record included),
+and at 0.882 ns the same under the grade's configurations
+(`signoff/*_1133.toml`, `make signoff-1133`). With the sign-off
+command's release bars (`--release`) the 1133 grade reads SIGNOFF PASS at
+the lane (30 checks) and the top (32 checks). The main grade's release-bar
+runs on this build had not ended at this commit; release 1.1's passed on
+run T23, which differs from T26 in 21 cell masters. The hand-off
+set, which carries both grades' constraints, stands on its own: timed in
+OpenSTA from the set alone, its worst slacks lie within 1.3 ps of the
+sign-off runs at each grade (`make handoff-sta`).
 
 **The unit is not signed off in full, for two items of the plan**
-(`signoff/pending`). A lane's boundary registers and the top registers
-facing them should be within 10 ps (design review R8): the worst pair is
-34.9 ps at the slow corner, 42.0 ps typical and 53.9 ps fast, and
+(`signoff/pending`), in both grades, since release 1.2 keeps release 1.1's
+clock network. A lane's boundary registers and the top registers facing
+them should be within 10 ps (design review R8): the worst pair is 34.9 ps
+at the slow corner, 42.0 ps typical and 53.9 ps fast, and
 `make clock-skew` fails on it. The clock trunk should reach the lane pins
 within 200 ps: it takes 226 to 235 ps at the slow corner after three
-routed trunks. Every other project check passes: the four-state reset
-check, scan shift through all 72 chains, flat timing across the hierarchy
-(setup +27.8 ps, hold +5.5 ps), port registers within
-26.3 ps of the mean arrival, floorplan, utilization, SLVT share and
-channels.
+routed trunks. Every other project check passes at both grades: the
+four-state reset check, scan shift through all 72 chains, flat timing
+across the hierarchy (setup +27.8 ps at 0.937 ns and +1.6 ps at 0.882 ns,
+hold +5.5 ps), port registers within 26.3 ps of the mean arrival,
+floorplan, utilization, SLVT share and channels.
+
+The table below gives the two grades on the release 1.2 layouts, with
+release 1.1 where release 1.2 moved a figure (slow corner for setup,
+fast for hold, TT for power).
+
+| Figure | 1.067 GHz (0.937 ns), main grade | 1.133 GHz (0.882 ns) | Release 1.1 |
+|---|---|---|---|
+| Lane sign-off setup / hold | +50.0 / +4.9 ps, SIGNOFF PASS | +20.0 / +4.9 ps, SIGNOFF PASS | at 0.882 ns: +32.9 ps with first budgets |
+| Top sign-off setup / hold, both modes | +50.3 / +6.5 ps, SIGNOFF PASS | +12.3 / +6.5 ps, SIGNOFF PASS | at 0.882 ns: -1.3 ps, one endpoint |
+| Flat setup / hold across the hierarchy, both modes | +27.8 / +5.5 ps | +1.6 / +5.5 ps | at 0.882 ns: -1.5 ps |
+| Throughput | 273.2 GB/s at 1.000 beat per cycle | 290.2 GB/s | 273.2 GB/s |
+| Static drop, lane / top | 0.40% / 1.10% | 0.42% / 1.16% (2.66 mW a bank) | 0.40% / 1.10% |
+| SLVT share, lane / top | 0.1% / 6.3% | same layout | 0.1% / 6.2% |
+| Power, workload at TT | 257.3 mW | 272.2 mW | 257.3 mW |
+| Hold cells at the top; mean insertion, slow | 9,169; 489.0 ps | same layout | 9,169; 489.0 ps |
+| Worst lane boundary pair (R8), slow / typ / fast | 34.9 / 42.0 / 53.9 ps (open) | same clock network | same |
+| Root to a lane's clock pin (plan: 200 ps) | 226 to 235 ps (open) | same | same |
+| Placed standard cells with taps | 195,465 and 32 SRAMs | same layout | 195,465 |
+
+Release 1.2 closes the faster grade on release 1.1's layout: timed at
+0.882 ns unchanged, the top missed by 1.3 ps on one path (the sequencer's
+tag to the clock gates of strip slice 7), and a scripted stage after the
+detailed route swaps the 21 cells of logic on the paths below 5 ps to
+their SLVT twins (`flow/string_match_unit/eco_grade.tcl`). Both levels
+were first built again to 0.882 ns: the lane (run L9) gained nothing on
+run L7, and the top (runs T24 and T25) met setup at 0.882 ns but missed
+hold, and run T25 put the port registers 30.6 ps from the mean at the fast
+corner, so neither was kept (`runs/grade_1133.rst`). The lane's port budgets of the grade
+are derived from the flat boundary paths (`doc/budgets.rst` section 7),
+and both grades' constraints come from one source (`make constraints`).
 
 Release 1.1 redesigned the top's clock distribution from the floorplan
 (`doc/plan.rst` section 9) on the frozen RTL. The table below gives what
@@ -60,7 +101,7 @@ it moved, at the slow corner unless stated.
 | Top registers' insertion, mean | 856.6 ps | 489.0 ps | at most 500 ps |
 | Hold cells at the top | 24,215 | 9,169 | at most 12,107 |
 | Worst lane boundary pair, slow / typical / fast | 49.2 / 34.6 / 27.5 ps | 34.9 / 42.0 / 53.9 ps (open); 247 to 380 of a lane's pins over 10 ps, slow | 10 ps |
-| Worst setup path | +15.3 ps, `ld_bank` to lane 7 | +50.3 ps, sequencer to a slice 7 gate; clock paths part at the root `cdist_root` | met |
+| Worst setup path | +15.3 ps, `ld_bank` to lane 7 | +50.3 ps, `result_ready` to a slice 7 read select; the worst register path, sequencer to a slice 7 gate, +53.7 ps, its clock paths parting at the root `cdist_root` | met |
 | Power, workload at TT | 257.4 mW | 257.3 mW | recorded |
 | Placed standard cells with taps | 210,780 | 195,465 | about 210,000, recorded |
 
@@ -72,7 +113,17 @@ insertion at the fast corner, 31 ps on run T23 against 52 ps on run T17
 interface and fell by about 360 ps; `doc/integration.rst` section 4 gives
 both releases' insertion at each corner for balancing the core's tree.
 
-- Closed: the specification, reference model and RTL of both levels
+- Closed in release 1.2: the 1.133 GHz grade on the same layout, both
+  levels SIGNOFF PASS in whole runs under the grade's own configurations
+  and locked limits, flat timing at 0.882 ns in both modes, the grade's
+  static drop at 2.66 mW a bank, throughput 290.2 GB/s; both grades'
+  constraints from one source, every one-period bound from the grade;
+  the lane's budgets of the grade derived from the boundary paths as
+  built; the grade's constraints in the hand-off set, timed on their own;
+  CI's early sign-off at both grades; the clock groups script takes the
+  strip's slices from the lane count; review findings G1 to G8
+  (`doc/design_review.rst` section 5).
+- Closed before: the specification, reference model and RTL of both levels
   (frozen, `doc/plan.rst` section 12); the self-checking bench (ten runs,
   1.000 beats per cycle, latency 10 cycles) with coverage and both mutant
   bars; both levels routed to GDS at 0.937 ns on the rebanked
@@ -103,7 +154,18 @@ both releases' insertion at each corner for balancing the core's tree.
   24 ps (30 ps fast) by themselves and the branches are balanced at the
   slow corner only. The trunk's five stages take 30 to 40 ps each, and the
   router lays it at the default width (`runs/top_clock.rst`, section 5).
-- Noticed and left alone: the router's own extraction leaves every via at
+- Noticed and left alone in release 1.2: flat timing at 0.882 ns reads the
+  `result_data` port paths at +1.6 ps from the hand-off constraints'
+  reference register, where the flow's extraction read them above +15 ps
+  with the sign-off helper's, so the Vt swaps left them; a top laid out
+  again to 0.882 ns (run T24) put the south branch's head 315 um from its
+  riser and missed its aim by 40 ps until repeaters were set ahead of it
+  (run T25; kept as the unset option `CLOCK_HEAD_SPAN`); the lane's budgets
+  of the faster grade fall below the main grade's on the load data and the
+  result slice, where half of a wide margin goes to the lane; a top run
+  of the timing checks alone (`--only timing`) takes about 36 minutes, most of
+  it in the exceptions audit.
+- Noticed and left alone before: the router's own extraction leaves every via at
   zero ohms, and its detailed router lays nets at the default width where
   a non-default rule asks for double (`tools/README.rst`); the top's
   synthesis maps 21,915 cells with the lane views that carry the vias'
@@ -126,25 +188,31 @@ named run; the others from the project's own scripts on the same layouts.
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Lane timing, 0.937 ns, SS and FF, 5% OCV, 28/8 ps uncertainty | slack >= 0 | setup +50.0 ps, hold +4.9 ps | lane sign-off, run L7 (PASS) |
-| Top timing, same corners, lanes by their views | slack >= 0 | setup +50.3 ps, hold +6.5 ps, both modes (1.0: +15.3, +2.2) | top sign-off, run T23 (PASS) |
-| Flat timing across the hierarchy | slack >= 0 | func setup +27.8 ps, hold +5.5 ps; shift hold +5.5 ps | `make flat-timing`, runs L7 and T23 |
+| Top timing, same corners, lanes by their views | slack >= 0 | setup +50.3 ps, hold +6.5 ps, both modes (1.0: +15.3, +2.2) | top sign-off, run T26 (PASS) |
+| Flat timing across the hierarchy | slack >= 0 | func setup +27.8 ps, hold +5.5 ps; shift hold +5.5 ps | `make flat-timing`, runs L7 and T26 |
 | Hand-off set timed on its own | within 2% of the period of sign-off | 24 slacks within 1.3 ps | `make handoff-sta` |
 | Throughput | >= 273 GB/s | 1.000 beat per cycle, 273.2 GB/s | bench `+test=workload`, sign-off goals |
+| 1133 grade: lane timing at 0.882 ns, same corners and margins | slack >= 0 | setup +20.0 ps, hold +4.9 ps | lane sign-off `match_lane_1133`, run L7 (PASS) |
+| 1133 grade: top timing at 0.882 ns, both modes | slack >= 0 | setup +12.3 ps, hold +6.5 ps | top sign-off `string_match_unit_1133`, run T26 (PASS) |
+| 1133 grade: flat timing at 0.882 ns | slack >= 0 | func setup +1.6 ps, hold +5.5 ps; shift hold +5.5 ps | `make flat-timing GRADE=1133` |
+| 1133 grade: hand-off set timed on its own | within 2% of 0.882 ns | 24 slacks within 1.1 ps | `make handoff-sta GRADE=1133` |
+| 1133 grade: throughput | >= 290 GB/s | 1.000 beat per cycle, 290.2 GB/s | sign-off goals at 0.882 ns |
+| 1133 grade: static drop at 2.66 mW a bank | lane 1.0%, top 2.0% | lane 0.42%, top 1.16% | sign-off ir, 1133 configurations |
 | Issue to first result | <= 12 cycles | 10 cycles | bench `+test=workload` |
 | Load and compare on colliding banks | 1 beat per cycle | 1.000 | bench `+test=collide` |
 | Partition utilization | 54% | 53.6% | sign-off placement, run L7 |
-| Outline at RTL freeze | lane <= 16,810 um2, top <= 218,300 um2 | 16,801 um2, 218,240 um2 | sign-off goals, runs L7 and T23 |
-| Channels between partitions | <= 12 um | 8.208 um | `scripts/check_channels.py`, run T23 |
-| SLVT share of cells | <= 28% | lane 0.1%, top 6.2% (1.0: 6.1%) | `scripts/check_vt_share.py`, runs L7 and T23 |
+| Outline at RTL freeze | lane <= 16,810 um2, top <= 218,300 um2 | 16,801 um2, 218,240 um2 | sign-off goals, runs L7 and T26 |
+| Channels between partitions | <= 12 um | 8.208 um | `scripts/check_channels.py`, run T26 |
+| SLVT share of cells | <= 28% (1133 grade's means: 10%) | lane 0.1%, top 6.3% (1.1: 6.2%) | `scripts/check_vt_share.py`, runs L7 and T26 |
 | Routing layers | lane M1-M6, top M1-M7, power M8-M9 | lane M2-M6, top M2-M7, supply to M9 | sign-off routing, `check_floorplan.py` |
-| Static IR drop (3%: lane 1.0%, top 2.0%) | per level | lane 0.40%, top 1.10% with the lanes' current (VDD and VSS); 1.50% in all | sign-off ir, runs L7 and T23 |
+| Static IR drop (3%: lane 1.0%, top 2.0%) | per level | lane 0.40%, top 1.10% with the lanes' current (VDD and VSS); 1.50% in all | sign-off ir, runs L7 and T26 |
 | Port budgets, drivers, loads, uncertainty, OCV | locked limits | met | sign-off sdc, both levels |
-| Port registers against the mean clock arrival | <= 30 ps | lane 15.3 ps, top 26.3 ps (1.0: 14.6 ps) | `make clock-skew`, run T23 |
+| Port registers against the mean clock arrival | <= 30 ps | lane 15.3 ps, top 26.3 ps (1.0: 14.6 ps) | `make clock-skew`, run T26 |
 | Lane boundary registers against the top's (plan) | <= 10 ps | 34.9 ps worst pair, slow (1.0: 49.2 ps) | `make clock-skew`, open |
 | Scan chains | <= 600 flops | 72 chains, at most 466 | `make scan-top`, all chains shift |
-| Placed instances | about 210,000 | 195,465 standard cells with taps (1.0: 210,780), and 32 SRAMs | runs L7 and T23 |
-| Power, workload at TT | - | 257.3 mW (lanes 8 x 30.3 mW; 1.0: 257.4 mW) | sign-off power, runs L7 and T23 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels | sign-off drc and lvs, runs L7 and T23 |
+| Placed instances | about 210,000 | 195,465 standard cells with taps (1.0: 210,780), and 32 SRAMs | runs L7 and T26 |
+| Power, workload at TT | - | 257.3 mW at 0.937 ns (lanes 8 x 30.3 mW; 1.0: 257.4 mW); 272.2 mW at 0.882 ns (lanes 8 x 32.1 mW) | sign-off power, runs L7 and T26, both grades |
+| DRC and LVS | no class beyond a stock block's | pass at both levels, both grades | sign-off drc and lvs, runs L7 and T26 |
 
 ## Building
 
@@ -158,7 +226,7 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, lane flow through placement, equivalence, early sign-off of both levels, floorplan and scan checks |
+| `make ci` | the test command: the constraints' source check, bench, lane flow through placement, equivalence, early sign-off of both levels at both grades, floorplan and scan checks |
 | `make lane-gds`, `make lane-views` | the routed lane, its GDS, LEF and per-corner Liberty |
 | `make handoff`, `make views` | the hand-off set in `build/handoff`; the committed copies under `views/` |
 | `make handoff-sta`, `make handoff-faults` | the hand-off set timed on its own against the sign-off runs; six broken copies that it must catch |
@@ -167,7 +235,9 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make hold-census` | the top's hold cells by the ends they serve, clock insertion by group, common points of the worst boundary paths |
 | `make images` | the layout pictures of both levels and of the top's clock distribution in `doc/images` |
 | `make xcheck`, `make scan-lane`, `make scan-top` | four-state reset check, scan shift through every chain |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command, the hand-off set and its timing, and the scripts above |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command, the hand-off set and its timing, and the scripts above (main grade) |
+| `make signoff-1133` | the 1.133 GHz grade on the same build: both levels' sign-off under `signoff/*_1133.toml`, the hand-off timing, flat timing and the clock report at that grade |
+| `make constraints`, `make constraints-check` | both grades' constraints, the lane's port table and the grade's design description from `constraints/grades.toml` and `constraints/source`; the check that the committed files are what they write |
 
 `build/` holds every result and is never committed; each stage is redone
 when the content of its inputs changes.
