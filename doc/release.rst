@@ -64,15 +64,14 @@ Both levels have SIGNOFF PASS at both grades in the whole runs of the
 release build (runs/release_1_2.rst): ``make signoff`` at 0.937 ns and
 ``make signoff-1133`` at 0.882 ns, on the same GDS, with the lock, the
 die-area goals and every figure of runs/signoff.csv found again.
-Run with ``--release`` on the same build, the 1133 grade reads:
+Run with ``--release`` on the same build, both grades read:
 
 .. code-block:: text
 
+   SIGNOFF PASS match_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS string_match_unit: 32 passed; not applicable: frozen, antenna
    SIGNOFF PASS match_lane_1133: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS string_match_unit_1133: 32 passed; not applicable: frozen, antenna
-
-The main grade's release-bar runs on this build had not ended when this
-note was written (runs/release_1_2.rst section 5).
 
 ========================================  ==================  ==================  ==================
 Figure                                    1.1 (T23), 0.937    1.2 (T26), 0.937    1.2 (T26), 0.882

@@ -158,6 +158,8 @@ lane   L7, 1133 grade, release build        SIGNOFF PASS, 30 checks             
 top    T26, 1133 grade, release build       SIGNOFF PASS, 32 checks                     release_1_2
 lane   L7, 1133 grade, --release            SIGNOFF PASS, 30 checks                     release_1_2
 top    T26, 1133 grade, --release           SIGNOFF PASS, 32 checks                     release_1_2
+lane   L7, release build, --release         SIGNOFF PASS, 30 checks                     release_1_2
+top    T26, release build, --release        SIGNOFF PASS, 32 checks                     release_1_2
 =====  ===================================  ==========================================  ======================
 
 The figures of both runs are in signoff.csv, which the record check of the

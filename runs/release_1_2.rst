@@ -206,11 +206,27 @@ lines:
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS string_match_unit_1133: 32 passed; not applicable: frozen, antenna
 
+The main grade's, the lane in 12 minutes and the top in 65:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 293 s
+   PASS  mutants      2 of 2 items passed, 534 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS match_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  coverage     3 of 3 items passed, 214 s
+   PASS  mutants      2 of 2 items passed, 600 s
+   PASS  drc          3 of 3 items passed, 3861 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 39 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS string_match_unit: 32 passed; not applicable: frozen, antenna
+
 At a release the lane's mutant and coverage checks count the unit's bench
-alone (runs/lane_mutants.rst). The main grade's two runs had not ended
-when this record was written; release 1.1's passed on run T23
-(runs/release_1_1.rst section 5), which differs from T26 in 21 cell
-masters.
+alone (runs/lane_mutants.rst). The release bars do not judge plan item R8
+or the trunk's delay, which are the project's own items.
 
 6 Continuous integration
 ========================
