@@ -132,10 +132,10 @@ rounded up to 4.25 ns, and the lane keeps 5.72 ns for its own part.
 7 The 1.133 GHz grade
 =====================
 
-The faster grade of the String-Match Unit Architecture Plan, section 12,
-runs ``core_clk`` at 882 ps, which leaves 854 ps for each path after the
-setup uncertainty. Its budgets are derived from the boundary paths as built
-rather than from the planned terms of section 2: the release 1.1 layouts
+The faster grade (doc/plan.rst section 13) runs ``core_clk`` at 882 ps,
+which leaves 854 ps for each path after the setup uncertainty. Its budgets
+are derived from the boundary paths as built rather than from the planned
+terms of section 2: the release 1.1 layouts
 (lane run L7, top run T23) were timed at 882 ps with the hand-off
 parasitics, flat across the hierarchy and the lane alone, and
 ``scripts/derive_budgets.py`` splits each path from the two slacks. For

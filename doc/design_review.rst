@@ -322,7 +322,7 @@ rejected with the reasons given.
 ====================
 
 The 1.133 GHz grade (doc/plan.rst section 13) was reviewed against the
-requirements, the plan with its section 12 and the grade's limits before
+requirements, the grade's plan and its limits before
 the first script, by working cases through them. The table below lists the
 findings and where each is covered; G6 needed no change, for the reason
 given.

@@ -139,10 +139,8 @@ limit of 30 ps.
 ======================
 
 In mode ``func`` every ``core_clk`` port has a budget outside the unit,
-each with a minimum delay of 0; the table gives them for both grades, in
-ps. The 1133 grade's are the main grade's scaled by 0.882/0.937 and
-rounded against the unit (String-Match Unit Architecture Plan, section
-12).
+each with a minimum delay of 0. The table gives them for both grades in
+ps, as doc/plan.rst section 13 sets them.
 
 =================================  ==========  ==========
 Ports                              1067 grade  1133 grade

@@ -445,10 +445,26 @@ synchronizer had flushed the power-up state.
 13 The 1.133 GHz grade
 ======================
 
-The unit has a second speed grade, at 1.133 GHz (``core_clk`` at 882 ps),
-signed off on the same layout as the main grade at 937 ps (String-Match
-Unit Architecture Plan, section 12). The function, pins, outlines, bench
-and latencies are those of the main grade.
+The unit has a second speed grade, at 1.133 GHz, signed off on the same
+layout as the main grade. The function, pins, outlines, bench and latencies
+are those of the main grade. The grades are listed in the table below, with
+times in ps unless a unit is given. A link's figure is the budget outside
+the unit, set as the port delay of the link's pins in the top's constraints.
+
+===========  ========  ==========  =========  ===========  ===========  ==========  ==========
+Grade        core_clk  Issue link  Load link  Result link  First match  ring_clk    Throughput
+===========  ========  ==========  =========  ===========  ===========  ==========  ==========
+1067 (main)  937       375         470        470          515          10 ns       273 GB/s
+1133         882       353         443        443          485          10 ns       290 GB/s
+===========  ========  ==========  =========  ===========  ===========  ==========  ==========
+
+The faster grade's port delays are the neighbours' share of the main
+grade's period, scaled by 0.882/0.937 and rounded against the unit.
+The uncertainty (28 ps setup, 8 ps hold), the 5% derates, the corners, the
+input drivers and the output loads are the same in both grades. Scan shift
+stays at 10 ns with 4 ns budgets at the ports, and the ring clock at
+100 MHz. In the faster grade's static drop analysis each SRAM draws
+2.66 mW, the main grade's 2.5 mW scaled by the clock.
 
 13.1 Constraints
 ----------------

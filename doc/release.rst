@@ -32,7 +32,7 @@ Release 1.2 of ``string_match_unit`` is commit d7f8d93. Its layouts are lane
 run L7, unchanged, and top run T26: run T23 of release 1.1 with 21 cells
 of logic swapped to their SLVT twins by a scripted stage after the
 detailed route, so that the same GDS meets a second grade at 1.133 GHz
-(String-Match Unit Architecture Plan, section 12; doc/plan.rst section 13).
+(doc/plan.rst section 13).
 The RTL, pins, outlines, bench and latencies are those of release 1.1, and
 the main grade keeps every figure of release 1.1 but the top's SLVT share,
 which rose from 6.2% to 6.3%.

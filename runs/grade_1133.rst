@@ -9,10 +9,10 @@ Runs of the 1.133 GHz Grade (882 ps)
 1 Purpose
 =========
 
-The String-Match Unit Architecture Plan, section 12, adds a grade at
-1.133 GHz (``core_clk`` at 882 ps) to be signed off on the same layout as
-the main grade at 937 ps. This record holds each run that decided
-something on the way, the failed ones too, in the order they were made.
+The unit has a grade at 1.133 GHz (``core_clk`` at 882 ps), to be signed
+off on the same layout as the main grade at 937 ps (doc/plan.rst section
+13). This record holds each run that decided something on the way, the
+failed ones too, in the order they were made.
 Every figure is at the slow corner for setup and the fast corner for hold
 unless said otherwise, in ps, with the hand-off parasitics (the vias'
 resistance) where flat timing or ``make clock-skew`` is named, and the

@@ -172,9 +172,8 @@ for the same layout at the main grade.
 4 Layout chosen
 ===============
 
-Run T26 meets every condition of the plan's section 12 for replacing
-release 1.1's layout: SIGNOFF PASS at both levels in whole runs at the
-main grade with every release 1.1 limit met, flat timing in both modes,
+Run T26 meets every condition set for replacing release 1.1's layout:
+SIGNOFF PASS at both levels in whole runs at the main grade with every release 1.1 limit met, flat timing in both modes,
 and port registers within 26.3 ps of the mean at every corner. At the
 faster grade it adds SIGNOFF PASS at both levels, flat timing in both
 modes, and the channels, layers, outlines, static drop and SLVT share
