@@ -25,6 +25,7 @@ pnr_flow          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                       PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
                       OPENROAD_EXE=$(PNR_EXE) \
                       NUM_CORES=$(THREADS) \
+                      PNR_HOOKS=$(abspath tools/pnr_hooks.tcl) \
                       $(3)
 
 # $(call pnr_script,SCRIPT): one script in the place-and-route tool
