@@ -622,11 +622,15 @@ clock-skew: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 TOP_LANE_COUNT      := $(shell sed -n 's/^export LANE_COUNT *= *//p' flow/string_match_unit/config.mk)
 
 # ----------------------------------------------------------------------------
-# Hold cells, clock insertion and boundary clock paths of the top, mode func
+# Hold cells, clock insertion and boundary clock paths, top and lane
 # ----------------------------------------------------------------------------
-# Each corner runs in a session of its own, two side by side. Point the
-# inputs at a kept layout with CENSUS_TOP_RESULTS, CENSUS_LANE_RESULTS, the
-# two SPEF files, CENSUS_SDC and CENSUS_LANE_VIEWS.
+# The top runs on the flat netlist at every corner in mode func, and at the
+# fast corner in every mode, where it also sorts its hold chains and those
+# of the lanes by clock relation and need. The lane runs alone at the fast
+# corner in every mode under its own constraints. Sessions run two side by
+# side. Point the inputs at a kept layout with CENSUS_TOP_RESULTS,
+# CENSUS_LANE_RESULTS, the two SPEF files, CENSUS_SDC_DIR and
+# CENSUS_LANE_VIEWS.
 .PHONY: hold-census
 
 CENSUS_DIR          ?= build/census$(SUFFIX)
@@ -634,37 +638,49 @@ CENSUS_STA          ?= sta
 CENSUS_THREADS      := 4
 CENSUS_SESSIONS     := 2
 CENSUS_CORNERS      ?= slow fast
+CENSUS_MODES        ?= func shift
 CENSUS_TOP_RESULTS  ?= $(FLAT_TOP_RESULTS)
 CENSUS_LANE_RESULTS ?= $(FLAT_LANE_RESULTS)
 CENSUS_TOP_SPEF     ?= $(FLAT_TOP_SPEF)
 CENSUS_LANE_SPEF    ?= $(FLAT_LANE_SPEF)
-CENSUS_SDC          ?= $(HANDOFF_DIR)/string_match_unit$(SUFFIX).func.sdc
+CENSUS_SDC_DIR      ?= $(HANDOFF_DIR)
 CENSUS_LANE_VIEWS   ?= $(HANDOFF_LANE)
 CENSUS_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) LANE_COUNT=$(TOP_LANE_COUNT) \
                        TOP_NETLIST=$(abspath $(CENSUS_TOP_RESULTS))/6_final.v \
                        TOP_SPEF=$(abspath $(CENSUS_TOP_SPEF)) \
                        LANE_NETLIST=$(abspath $(CENSUS_LANE_RESULTS))/6_final.v \
-                       LANE_SPEF=$(abspath $(CENSUS_LANE_SPEF)) \
-                       CENSUS_SDC=$(abspath $(CENSUS_SDC)) \
-                       LANE_SDC=$(abspath $(FLAT_SDC_DIR))/$(LANE)$(SUFFIX).func.sdc
+                       LANE_SPEF=$(abspath $(CENSUS_LANE_SPEF))
+CENSUS_TOP_SDCS      = $(foreach mode,func $(CENSUS_MODES),$(CENSUS_SDC_DIR)/string_match_unit$(SUFFIX).$(mode).sdc)
 
-hold-census: $(CENSUS_TOP_SPEF) $(CENSUS_LANE_SPEF) $(CENSUS_SDC)
+# Sessions as level:corner:mode, the long ones first
+CENSUS_SESSION_LIST  = $(foreach corner,$(CENSUS_CORNERS),\
+                         $(foreach mode,$(if $(filter fast,$(corner)),$(CENSUS_MODES),func),top:$(corner):$(mode))) \
+                       $(foreach mode,$(CENSUS_MODES),lane:fast:$(mode))
+
+hold-census: $(CENSUS_TOP_SPEF) $(CENSUS_LANE_SPEF) $(sort $(CENSUS_TOP_SDCS))
 	@mkdir -p $(CENSUS_DIR)
 	@running=0; \
-	for corner in $(CENSUS_CORNERS); do \
-	  log=$(CENSUS_DIR)/census_$$corner.log; \
+	for session in $(CENSUS_SESSION_LIST); do \
+	  level=$${session%%:*}; corner=$$(echo $$session | cut -d: -f2); mode=$${session##*:}; \
+	  log=$(CENSUS_DIR)/census_$${level}_$${corner}_$${mode}.log; \
+	  script=scripts/hold_census.tcl; \
+	  if [ $$level = lane ]; then script=scripts/lane_hold_census.tcl; fi; \
 	  rm -f $$log.rc; \
-	  ( $(CENSUS_INPUTS) REPORT_CORNER=$$corner \
+	  ( start=$$(date +%s); \
+	    $(CENSUS_INPUTS) REPORT_CORNER=$$corner CENSUS_MODE=$$mode \
+	    CENSUS_SDC=$(abspath $(CENSUS_SDC_DIR))/string_match_unit$(SUFFIX).$$mode.sdc \
+	    LANE_SDC=$(abspath $(FLAT_SDC_DIR))/$(LANE)$(SUFFIX).$$mode.sdc \
 	    LANE_VIEW=$(abspath $(CENSUS_LANE_VIEWS))/$(LANE)_$$corner.lib \
-	      $(CENSUS_STA) -no_init -threads $(CENSUS_THREADS) -exit scripts/hold_census.tcl > $$log 2>&1; \
-	    echo $$? > $$log.rc ) & \
+	      $(CENSUS_STA) -no_init -threads $(CENSUS_THREADS) -exit $$script > $$log 2>&1; \
+	    echo $$? > $$log.rc; \
+	    echo "  $$(( $$(date +%s) - start )) s, $$log" ) & \
 	  running=$$((running + 1)); \
 	  if [ $$running -eq $(CENSUS_SESSIONS) ]; then wait; running=0; fi; \
 	done; \
 	wait; \
 	sessions=0; failed=0; \
-	for corner in $(CENSUS_CORNERS); do \
-	  log=$(CENSUS_DIR)/census_$$corner.log; \
+	for session in $(CENSUS_SESSION_LIST); do \
+	  log=$(CENSUS_DIR)/census_$$(echo $$session | tr : _).log; \
 	  rc=$$(cat $$log.rc 2>/dev/null || echo 1); \
 	  $(call flat_verdict,CENSUS,$$log); \
 	  sessions=$$((sessions + 1)); \

@@ -3,7 +3,8 @@
 # ============================================================================
 
 set corner       $::env(REPORT_CORNER)
-set session      $corner
+set mode         [expr {[info exists ::env(CENSUS_MODE)] ? $::env(CENSUS_MODE) : "func"}]
+set session      "top $corner $mode"
 set path_count   10
 
 # ----------------------------------------------------------------------------
@@ -20,6 +21,9 @@ foreach name {PLATFORM_DIR TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF CENSUS_SD
   } elseif {![file isfile $::env($name)] || [file size $::env($name)] == 0} {
     lappend missing "$name: $::env($name) is missing or empty"
   }
+}
+if {$mode ni {func shift}} {
+  lappend missing "CENSUS_MODE is '$mode', not func or shift"
 }
 if {[llength $missing]} {
   foreach reason $missing {
@@ -39,6 +43,7 @@ set flow_dir     [file join [file dirname [file normalize [info script]]] .. flo
 source [file join $flow_dir common read_corner.tcl]
 source [file join $flow_dir string_match_unit clock_groups.tcl]
 source [file join $flow_dir string_match_unit lane_clocks.tcl]
+source [file join [file dirname [file normalize [info script]]] hold_chains.tcl]
 
 read_verilog $::env(LANE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
@@ -98,8 +103,8 @@ if {$bank_derates == 0} {
 # The arrival properties below need a timed graph: this call times it.
 set setup_wns    [worst_slack -max]
 set hold_wns     [worst_slack -min]
-puts [format "Corner %s, mode func, read and timed in %d s, setup WNS %.1f ps, hold WNS %.1f ps" \
-  $corner [expr {[clock seconds] - $started}] $setup_wns $hold_wns]
+puts [format "Corner %s, mode %s, %s, read and timed in %d s, setup WNS %.1f ps, hold WNS %.1f ps" \
+  $corner $mode [file tail $::env(CENSUS_SDC)] [expr {[clock seconds] - $started}] $setup_wns $hold_wns]
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -392,6 +397,129 @@ if {!$census_ok} {
 }
 
 # ============================================================================
+# Hold chains, fast corner
+# ============================================================================
+# Each chain takes the group of its first cell. The clock roots are the
+# first cells on the clock ports' nets and on each lane's clock net.
+set chains_needed {}
+if {$corner eq "fast"} {
+  set roots      {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $source]] -filter "direction == input"] {
+        lappend roots [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  foreach lane $lanes {
+    foreach pin [get_pins -quiet -of_objects [get_nets [escape $lane]/clk] -filter "direction == input"] {
+      if {![get_property $pin is_hierarchical]} {
+        lappend roots [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  set roots      [lsort -unique $roots]
+  set chain_lanes $lanes
+  set chain_prefix ""
+
+  # A chain whose every source is a top port and that feeds no lane can
+  # only time from a port, so its path search is skipped.
+  set chain_start [clock seconds]
+  set chains     [hold_chains $hold_cells]
+  set top_records {}
+  foreach chain $chains {
+    lassign $chain head chain_cells sinks
+    set from     [sources [net_of [cell_pin [get_cells [escape $head]] input]]]
+    set to       [terminals [net_of [cell_pin [get_cells [escape $head]] output]]]
+    set ported   1
+    foreach point $from {
+      if {[lindex $point 0] ne "port"} {
+        set ported 0
+      }
+    }
+    if {$ported && ![any_point $to lane]} {
+      set relation port
+    } else {
+      set relation [chain_relation [cell_pin [get_cells [escape $head]] output] $roots]
+    }
+    lappend top_records [list [hold_group $from $to] $relation [chain_margin $head $sinks] \
+      [llength $chain_cells] "[describe $from] -> [describe $to]"]
+  }
+  puts ""
+  puts [format "Hold chains at the top: %d cells in %d chains (%d s)" \
+    [llength $hold_cells] [llength $chains] [expr {[clock seconds] - $chain_start}]]
+  if {![chain_tables "Top" $top_records $group_names $mode]} {
+    set census_ok 0
+  }
+  lappend chains_needed "top [needed_count $top_records] of [llength $chains]"
+
+  # The lane's own chains in the flat view, classed as the lane alone
+  # classes them, on the first lane. A chain is needed if it is needed in
+  # any of the eight lanes, whose cells and chains are alike.
+  set chain_start [clock seconds]
+  set first_lane [lindex $lanes 0]
+  set lane_ports [dict create]
+  foreach pin [get_pins -of_objects [get_cells [escape $first_lane]]] {
+    dict set lane_ports [file tail [get_full_name $pin]] [get_property $pin direction]
+  }
+  set worst_margins [dict create]
+  set lane_cell_count {}
+  foreach lane $lanes {
+    set cells    [hold_cells_under "$lane/"]
+    lappend lane_cell_count [llength $cells]
+    foreach chain [hold_chains $cells] {
+      lassign $chain head chain_cells sinks
+      set margin [chain_margin $head $sinks]
+      set key    [string range $head [string length "$lane/"] end]
+      if {$margin eq ""} {
+        continue
+      }
+      if {![dict exists $worst_margins $key] || $margin < [dict get $worst_margins $key]} {
+        dict set worst_margins $key $margin
+      }
+    }
+  }
+  set chain_prefix "$first_lane/"
+  set lane_cells [hold_cells_under $chain_prefix]
+  set lane_chains [hold_chains $lane_cells]
+  set lane_records {}
+  foreach chain $lane_chains {
+    lassign $chain head chain_cells sinks
+    lassign [lane_class $head $sinks] class kind
+    set relation [chain_relation [chain_pin [get_cells [chain_escape $head]] output] $roots]
+    set key      [string range $head [string length $chain_prefix] end]
+    set margin   [expr {[dict exists $worst_margins $key] ? [dict get $worst_margins $key] : ""}]
+    lappend lane_records [list $class $relation $margin [llength $chain_cells] $kind]
+  }
+  puts ""
+  puts [format "Hold chains in the lanes, flat: %s cells by lane, %d chains in %s (%d s)" \
+    [join $lane_cell_count " "] [llength $lane_chains] [short $chain_prefix] [expr {[clock seconds] - $chain_start}]]
+  if {[llength [lsort -unique $lane_cell_count]] != 1} {
+    puts "FAIL: the lanes hold different counts of hold cells: $lane_cell_count"
+    set census_ok 0
+  }
+  if {![chain_tables "Lane, flat" $lane_records $lane_class_names $mode]} {
+    set census_ok 0
+  }
+  lappend chains_needed "lane [needed_count $lane_records] of [llength $lane_chains]"
+}
+
+# Clock insertion and the boundary paths are read in mode func only. In
+# shift mode some clock pins carry no arrival and would stop the session.
+if {$mode ne "func"} {
+  set summary    [format "%d hold cells (%d other), chains needed: %s" [llength $hold_cells] \
+    [llength [dict get $members other]] [join $chains_needed ", "]]
+  puts ""
+  puts "Measured in [expr {[clock seconds] - $started}] s"
+  if {!$census_ok} {
+    puts "CENSUS FAIL $session: $summary"
+    exit 1
+  }
+  puts "CENSUS PASS $session: $summary"
+  exit 0
+}
+
+# ============================================================================
 # Clock insertion
 # ============================================================================
 # Rising arrival at each clock pin, midway between early and late, which
@@ -662,6 +790,9 @@ if {"max" in $sides} {
 set summary      [format "%d hold cells (%d other), south band insertion %.1f ps, lane pins %.1f ps" \
   [llength $hold_cells] [llength [dict get $members other]] [expr {[llength $south] ? [mean $south] : 0}] \
   [expr {[llength $pin_times] ? [mean $pin_times] : 0}]]
+if {[llength $chains_needed]} {
+  append summary ", chains needed: [join $chains_needed ", "]"
+}
 puts ""
 puts "Measured in [expr {[clock seconds] - $started}] s"
 if {!$census_ok || !$insertion_ok || !$paths_ok} {
