@@ -688,6 +688,65 @@ hold-census: $(CENSUS_TOP_SPEF) $(CENSUS_LANE_SPEF) $(sort $(CENSUS_TOP_SDCS))
 	if [ $$failed -eq 0 ]; then echo "CENSUS PASS: $$sessions sessions"; \
 	else echo "CENSUS FAIL: $$failed of $$sessions sessions"; exit 1; fi
 
+# ----------------------------------------------------------------------------
+# Lane hold budgets, flat against lane alone
+# ----------------------------------------------------------------------------
+# Hold slack from each lane input pin without the lane's own hold buffers,
+# flat and with the lane alone under its own constraints, both grades, both
+# modes, every corner. Each runs in a session of its own, two side by side,
+# and the combiner proposes the minimum input delays of
+# constraints/grades.toml [lane_hold].
+# The target reads the kept layout and hand-off set as they stand and
+# rebuilds none of them.
+.PHONY: lane-hold-budgets
+
+HOLD_BUDGET_DIR      ?= build/budget_hold
+HOLD_BUDGET_THREADS  := 2
+HOLD_BUDGET_SESSIONS := 2
+HOLD_BUDGET_CORNERS  ?= slow typical fast
+HOLD_BUDGET_MARGIN    = $(shell sed -n 's/^export ROUTED_HOLD_MARGIN *= *//p' flow/string_match_unit/config.mk)
+HOLD_BUDGET_LANE      = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+                        LANE_NETLIST=$(abspath $(HANDOFF_LANE))/$(LANE).v \
+                        LANE_SPEF=$(abspath $(HANDOFF_LANE))/$(LANE).spef
+
+lane-hold-budgets:
+	@mkdir -p $(HOLD_BUDGET_DIR)
+	@running=0; \
+	for side in flat lane; do \
+	  for grade in $(GRADES); do \
+	    suffix=$$(test $$grade = $(MAIN_GRADE) || echo _$$grade); \
+	    for mode in func shift; do \
+	      for corner in $(HOLD_BUDGET_CORNERS); do \
+	        log=$(HOLD_BUDGET_DIR)/hold_$${side}_$${grade}_$${mode}_$${corner}.log; \
+	        rm -f $$log $$log.rc; \
+	        if [ $$side = flat ]; then inputs="$(FLAT_INPUTS) \
+	          FLAT_SDC=$(abspath $(HANDOFF_DIR))/string_match_unit$$suffix.$$mode.sdc"; \
+	        else inputs="$(HOLD_BUDGET_LANE)"; fi; \
+	        ( start=$$(date +%s); \
+	          env $$inputs HOLD_SIDE=$$side HOLD_GRADE=$$grade HOLD_MODE=$$mode REPORT_CORNER=$$corner \
+	          LANE_SDC=$(abspath $(FLAT_SDC_DIR))/$(LANE)$$suffix.$$mode.sdc \
+	            $(call pnr_script_threads,scripts/derive_hold_budgets.tcl,$(HOLD_BUDGET_THREADS)) > $$log 2>&1; \
+	          echo $$? > $$log.rc; \
+	          echo "  $$(( $$(date +%s) - start )) s, $$log" ) & \
+	        running=$$((running + 1)); \
+	        if [ $$running -eq $(HOLD_BUDGET_SESSIONS) ]; then wait; running=0; fi; \
+	      done; \
+	    done; \
+	  done; \
+	done; \
+	wait; \
+	sessions=0; failed=0; \
+	for log in $(HOLD_BUDGET_DIR)/hold_flat_*.log $(HOLD_BUDGET_DIR)/hold_lane_*.log; do \
+	  rc=$$(cat $$log.rc 2>/dev/null || echo 1); \
+	  $(call flat_verdict,HOLD BUDGET,$$log); \
+	  sessions=$$((sessions + 1)); \
+	done; \
+	$(PYTHON) scripts/derive_hold_budgets.py --margin $(HOLD_BUDGET_MARGIN) --grades "$(GRADES)" \
+	  --corners "$(HOLD_BUDGET_CORNERS)" $(HOLD_BUDGET_DIR)/hold_flat_*.log $(HOLD_BUDGET_DIR)/hold_lane_*.log \
+	  || failed=$$((failed + 1)); \
+	if [ $$failed -eq 0 ]; then echo "HOLD BUDGET PASS: $$sessions sessions"; \
+	else echo "HOLD BUDGET FAIL: $$failed of $$sessions sessions and the combiner"; exit 1; fi
+
 # ============================================================================
 # Sign-off of every level
 # ============================================================================

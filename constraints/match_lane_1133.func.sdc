@@ -47,13 +47,13 @@ set_input_delay  {*}$core -min 0   [get_ports {rd_* ld_* push_* drain_*}]
 
 # Hold copy and reset
 set_input_delay  {*}$core -max 520 [get_ports hold]
-set_input_delay  {*}$core -min 0   [get_ports hold]
+set_input_delay  {*}$core -min 34  [get_ports hold]
 set_input_delay  {*}$core -max 520 [get_ports rst]
 set_input_delay  {*}$core -min 0   [get_ports rst]
 
 # Load data from the load register
 set_input_delay  {*}$core -max 390 [get_ports wr_data*]
-set_input_delay  {*}$core -min 0   [get_ports wr_data*]
+set_input_delay  {*}$core -min 15  [get_ports wr_data*]
 
 # Class table
 set_input_delay  {*}$core -max 600 [get_ports class_table*]
@@ -61,7 +61,7 @@ set_input_delay  {*}$core -min 0   [get_ports class_table*]
 
 # Carry across lanes
 set_input_delay  {*}$core -max 580 [get_ports carry_in*]
-set_input_delay  {*}$core -min 0   [get_ports carry_in*]
+set_input_delay  {*}$core -min 88  [get_ports carry_in*]
 set_output_delay {*}$core -max 630 [get_ports end_state*]
 set_output_delay {*}$core -min 0   [get_ports end_state*]
 

@@ -195,3 +195,122 @@ sign-off table for the grade (``constraints/match_lane_1133.func.sdc``,
 ``signoff/match_lane_1133.ports.toml``). The catch-all budgets of the lane's
 other ports follow the top's limits of the grade, 443 ps in and 485 ps
 out. Shift mode is the same in both grades.
+
+8 Lane hold budgets
+===================
+
+Every lane input has a minimum input delay of 0 ps, so the lane's hold
+repair pads its inputs as if a change could reach the pin right at the mean
+clock arrival of its registers. The top's launching register adds its clock
+to output and wire to the boundary skew, so part of that padding is not
+needed. Each input group is therefore given a minimum input delay from the
+boundary as built.
+
+The budget must count only what the top brings to the pin beyond the lane's
+own check. Flat hold slack alone also holds the slack of the path inside the
+lane, which the lane would then spend a second time (the ``hold`` input has
+no hold buffers and 161.7 ps of flat slack, of which the lane's own check
+already holds 88.5 ps). For each lane input pin the figure is therefore a
+difference of two hold slacks of the same paths:
+
+  D = S\ :sub:`flat` - S\ :sub:`lane`
+
+where S\ :sub:`flat` is the least flat hold slack from the pin and
+S\ :sub:`lane` the least hold slack from the same pin with the lane timed
+alone, each without the lane's own hold buffers. The flat side has the
+routed top over the routed lanes, each level with its hand-off parasitics,
+the top's hand-off constraints and the lane's bank derates. The lane side
+has the lane's hand-off netlist and parasitics under its own constraints
+(``constraints/match_lane.<mode>.sdc`` or
+``constraints/match_lane_1133.<mode>.sdc``), whose input delays count from
+the mean register arrival of the routed tree. Both sides use the same
+corner and mode, with clock pessimism removal on, so the launch clock takes
+the early derate only from the point where it parts from the lane's clock.
+
+Both sides take one path to each endpoint reached from the pin, and the pin
+is paired by name and by endpoint. The endpoints reached must be the same on
+both sides. The delay of each of the lane's own hold buffers (instances
+``hold<N>`` inside the lane) on a path, which is its cell delay and the
+wire into its output net, is subtracted from the path's slack. The buffers
+of a sending lane on a ``carry_in`` path and those of the top stay in. A
+second pass on each side sets the lane's buffers to zero and takes the
+least slack over every path from the pin. Where it lies more than 0.1 ps
+below the enumerated figure it replaces it, because the path enumerated to
+an endpoint is the worst with the buffers in and need not be the worst
+without them. The flat pass also zeroes a sending lane's buffers, which can
+only lower S\ :sub:`flat`.
+
+The least D is taken over every pin of the group, the eight lanes, the
+slow, typical and fast corners, modes ``func`` and ``shift`` and both
+grades. The new minimum input delay is the old one plus that least D less
+the top's routed hold margin M of 12 ps (``ROUTED_HOLD_MARGIN`` in the
+top's layout settings), rounded down to a whole ps. The increase is used only
+where it is positive. A minimum raised by B, no more than D\ :sub:`min` - M,
+raises the lane's own slack by exactly B, so at every pin of the group the
+lane's slack without its buffers becomes
+
+  S\ :sub:`lane` + B <= S\ :sub:`lane` + D - M = S\ :sub:`flat` - M
+
+The lane therefore never counts on slack that the flat path does not have,
+and the top keeps its margin. A negative least D means that the lane's own
+check at its present minimum is already more optimistic than the flat path
+at that pin, which only flat timing covers.
+
+One table, ``[lane_hold]`` in ``constraints/grades.toml``, holds the figures
+for both grades, and ``scripts/gen_constraints.py`` writes them as the
+``-min`` input delays of both modes and as the minimum of the lane's
+sign-off port table. With every figure at 0 the generated files are
+unchanged.
+
+The least D of each group on release 1.2's build (lane run L7, top run
+T26, every minimum at 0) is given below in ps, with the pin that sets it.
+Modes ``func`` and ``shift`` and the two grades give the same figures,
+since they share the layout and the hold constraints, and every least D
+falls at the fast corner.
+
+===============  =====  =====  =====  ====================  ====  ================================
+Input group      D      Flat   Lane   Pin                   Lane  Endpoint in the lane
+===============  =====  =====  =====  ====================  ====  ================================
+``command``      16.8   12.1   -4.6   ``rd_en``             4     ``u_read.read_en2_q``
+``hold``         73.2   161.7  88.5   ``hold``              4     ``g_hold_gate[4].u_gate.u_cell``
+``rst``          15.7   32.8   17.1   ``rst``               4     ``u_write.push_en2_q``
+``wr_data``      30.1   10.4   -19.7  ``wr_data[117]``      4     ``u_write.write_data1_q[117]``
+``class_table``  -1.0   -17.0  -16.0  ``class_table[132]``  3     ``table_q[132]``
+``carry_in``     104.5  69.5   -35.0  ``carry_in[2]``       6     ``u_result.carry8_q[2]``
+``scan_in``      -11.4  -42.6  -31.2  ``scan_in[3]``        0     ``u_write.load_word2_q[0]``
+===============  =====  =====  =====  ====================  ====  ================================
+
+Flat and Lane are the slacks without buffers of the pin that sets the least
+D. The class table and the scan inputs keep 0, because the flat path there
+gives less than the lane's own check.
+
+The top is synthesized again over each new lane view, so its launch into
+the lanes moves from one build to the next, by up to 48 ps on ``rst``. The
+budgets of release 1.3 are therefore the least D over every top that was
+built on a lane of release 1.3's flow, taken back to a minimum of 0 (D at
+a minimum B reads D at 0 less B), less the top's routed hold margin of
+12 ps, and checked again on the final build. The least D of each build is
+given below in ps (runs/release_1_3.rst).
+
+===============  =====  =====  =====  =====  ======
+Input group      T27b   T29    T30    T31    Budget
+===============  =====  =====  =====  =====  ======
+``command``      12.0   14.9   5.4    12.1   0
+``hold``         46.5   60.4   80.9   46.2   34
+``rst``          29.1   6.3    54.1   36.6   0
+``wr_data``      33.3   30.8   27.2   33.0   15
+``class_table``  5.1    3.8    -0.9   4.1    0
+``carry_in``     110.8  100.0  116.4  117.3  88
+``scan_in``      -6.9   -5.9   -6.2   -5.5   0
+===============  =====  =====  =====  =====  ======
+
+The derivation is rerun with ``make lane-hold-budgets``. It runs the
+twenty-four sessions of ``scripts/derive_hold_budgets.tcl`` (flat and lane
+alone for each grade, mode and corner), two side by side, into
+``build/budget_hold`` and then ``scripts/derive_hold_budgets.py``, which
+prints the figures. It fails when a session log is missing, stopped early
+or failed, when it lacks a lane, a group or a pin's second pass, or when a
+pin or an endpoint is timed on one side only.
+``scripts/derive_hold_budgets.py --write`` writes the figures into
+``[lane_hold]``, after which ``make constraints`` regenerates the lane's
+constraints.

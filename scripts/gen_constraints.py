@@ -11,6 +11,9 @@ figures as @name@ fields. For each grade this writes
                                        grade's period (the first clock's,
                                        at which the workload runs)
 
+The lane's minimum input delays, in the [lane_hold] table, are shared by
+every grade: in mode func each input group's -min takes its figure, and in
+mode shift a group with a figure above 0 overrides the catch-all -min of 0.
 The main grade has an empty suffix, so its files keep their names. With
 --check nothing is written, and each file that differs from what would be
 written is named; the exit status is then 1."""
@@ -45,9 +48,21 @@ LANE_PORTS = (
     ("scan_out", "scan_out", "output"),
 )
 
+# Lane input groups with a minimum input delay, and their ports in the SDC
+LANE_HOLD_PORTS = {
+    "command": "{rd_* ld_* push_* drain_*}",
+    "hold": "hold",
+    "rst": "rst",
+    "wr_data": "wr_data*",
+    "class_table": "class_table*",
+    "carry_in": "carry_in*",
+    "scan_in": "scan_in*",
+}
 
-def fields_of(grade):
-    """Every @name@ field of a grade: its top-level figures and lane_*"""
+
+def fields_of(grade, lane_hold):
+    """Every @name@ field of a grade: its top-level figures, lane_* and
+    lane_min_*"""
     fields = {}
     for key, value in grade.items():
         if key == "lane":
@@ -59,7 +74,31 @@ def fields_of(grade):
     # which equal the load link's input and the first-match output.
     fields.setdefault("other_in", grade["load_link"])
     fields.setdefault("other_out", grade["first_match"])
+    # Padded to three places, so that the -min lines keep the columns of the
+    # -max lines and a figure of 0 writes the line as before.
+    for group, value in lane_hold.items():
+        fields[f"lane_min_{group}"] = f"{value:<3}"
+    fields["lane_min_shift"] = "\n".join(
+        f"set_input_delay  {{*}}$core -min {value:<3} [get_ports {LANE_HOLD_PORTS[group]}]"
+        for group, value in lane_hold.items() if value > 0)
     return fields
+
+
+def lane_hold_of(data):
+    """The [lane_hold] table, checked against the lane's input groups"""
+    table = data.get("lane_hold")
+    if table is None:
+        raise SystemExit(f"FAIL: {GRADES.name} has no [lane_hold] table")
+    missing = sorted(set(LANE_HOLD_PORTS) - set(table))
+    unknown = sorted(set(table) - set(LANE_HOLD_PORTS))
+    if missing or unknown:
+        raise SystemExit(f"FAIL: {GRADES.name} [lane_hold]: missing {missing or 'none'}, "
+                         f"unknown {unknown or 'none'}")
+    for group, value in table.items():
+        if not isinstance(value, int) or value < 0:
+            raise SystemExit(f"FAIL: {GRADES.name} [lane_hold] {group} = {value!r}, "
+                             "a whole number of ps from 0 up")
+    return {group: table[group] for group in LANE_HOLD_PORTS}
 
 
 def fill(text, fields, origin):
@@ -68,6 +107,13 @@ def fill(text, fields, origin):
         if name not in fields:
             raise SystemExit(f"FAIL: {origin}: no figure '{name}' in {GRADES.name}")
         return str(fields[name])
+
+    # A field alone on its line is a block of lines, and an empty one takes
+    # its line with it.
+    def block(match):
+        lines = field(match)
+        return lines + "\n" if lines else ""
+    text = re.sub(r"^@(\w+)@\n", block, text, flags=re.M)
     return re.sub(r"@(\w+)@", field, text)
 
 
@@ -77,7 +123,7 @@ def notice(comment, source, grade_name):
             f"{comment} grade {grade_name}. Edit those and run 'make constraints'.\n")
 
 
-def sdc_text(level, mode, grade_name, grade):
+def sdc_text(level, mode, grade_name, grade, lane_hold):
     source = SOURCE / f"{level}.{mode}.sdc"
     text = source.read_text()
     name = f"{level}{grade['suffix']}.{mode}.sdc"
@@ -90,10 +136,10 @@ def sdc_text(level, mode, grade_name, grade):
         lines[1] += f", {grade_name} grade"
     body = "\n".join(lines[3:])
     head = "\n".join(lines[:3]) + "\n" + notice("#", f"constraints/source/{level}.{mode}.sdc", grade_name)
-    return name, head + fill(body, fields_of(grade), str(source))
+    return name, head + fill(body, fields_of(grade, lane_hold), str(source))
 
 
-def ports_text(grade_name, grade):
+def ports_text(grade_name, grade, lane_hold):
     lane = grade["lane"]
     out = ["# " + "=" * 76,
            f"# match_lane{grade['suffix']}.ports.toml -- port budgets of the match lane, grade {grade_name}",
@@ -106,13 +152,18 @@ def ports_text(grade_name, grade):
         out.append("[[timing.port]]")
         out.append(f"name      = {json.dumps(names)}")
         out.append('modes     = ["func"]')
+        least = lane_hold.get(budget, 0)
+        least = f"{least / 1000.0:.3f}" if least else "0.0"
         if direction == "input":
-            out.append(f"input_ns  = [0.0, {value:.3f}]")
+            out.append(f"input_ns  = [{least}, {value:.3f}]")
             out.append('driver    = "BUFx2_ASAP7_75t_R"')
         else:
             out.append(f"output_ns = [0.0, {value:.3f}]")
             out.append("load_ff   = 5.0")
         out.append("")
+        if lane_hold.get(budget, 0):
+            out += ["[[timing.port]]", f"name      = {json.dumps(names)}", 'modes     = ["shift"]',
+                    f"input_ns  = [{least}, 4.25]", 'driver    = "BUFx2_ASAP7_75t_R"', ""]
     out += ["[[timing.port]]", 'name      = "*"', 'modes     = ["func"]',
             f"input_ns  = [0.0, {lane['other_in'] / 1000.0:.3f}]",
             f"output_ns = [0.0, {lane['other_out'] / 1000.0:.3f}]",
@@ -134,14 +185,16 @@ def design_text(level, grade):
 
 
 def outputs():
-    grades = tomllib.loads(GRADES.read_text())["grade"]
+    data = tomllib.loads(GRADES.read_text())
+    grades = data["grade"]
+    lane_hold = lane_hold_of(data)
     files = {}
     for grade_name, grade in grades.items():
         for level in LEVELS:
             for mode in MODES:
-                name, text = sdc_text(level, mode, grade_name, grade)
+                name, text = sdc_text(level, mode, grade_name, grade, lane_hold)
                 files[ROOT / "constraints" / name] = text
-        name, text = ports_text(grade_name, grade)
+        name, text = ports_text(grade_name, grade, lane_hold)
         files[ROOT / "signoff" / name] = text
         if grade["suffix"]:
             for level in LEVELS:

@@ -41,25 +41,25 @@ set core [at_mean_arrival core_clk]
 
 # Commands from the beat sequencer
 set_input_delay  {*}$core -max @lane_command@ [get_ports {rd_* ld_* push_* drain_*}]
-set_input_delay  {*}$core -min 0   [get_ports {rd_* ld_* push_* drain_*}]
+set_input_delay  {*}$core -min @lane_min_command@ [get_ports {rd_* ld_* push_* drain_*}]
 
 # Hold copy and reset
 set_input_delay  {*}$core -max @lane_hold@ [get_ports hold]
-set_input_delay  {*}$core -min 0   [get_ports hold]
+set_input_delay  {*}$core -min @lane_min_hold@ [get_ports hold]
 set_input_delay  {*}$core -max @lane_rst@ [get_ports rst]
-set_input_delay  {*}$core -min 0   [get_ports rst]
+set_input_delay  {*}$core -min @lane_min_rst@ [get_ports rst]
 
 # Load data from the load register
 set_input_delay  {*}$core -max @lane_wr_data@ [get_ports wr_data*]
-set_input_delay  {*}$core -min 0   [get_ports wr_data*]
+set_input_delay  {*}$core -min @lane_min_wr_data@ [get_ports wr_data*]
 
 # Class table
 set_input_delay  {*}$core -max @lane_class_table@ [get_ports class_table*]
-set_input_delay  {*}$core -min 0   [get_ports class_table*]
+set_input_delay  {*}$core -min @lane_min_class_table@ [get_ports class_table*]
 
 # Carry across lanes
 set_input_delay  {*}$core -max @lane_carry_in@ [get_ports carry_in*]
-set_input_delay  {*}$core -min 0   [get_ports carry_in*]
+set_input_delay  {*}$core -min @lane_min_carry_in@ [get_ports carry_in*]
 set_output_delay {*}$core -max @lane_end_state@ [get_ports end_state*]
 set_output_delay {*}$core -min 0   [get_ports end_state*]
 
@@ -71,7 +71,7 @@ set_output_delay {*}$core -min 0   [get_ports {first_found first_byte*}]
 
 # Scan chains
 set_input_delay  {*}$core -max @lane_scan_in@ [get_ports scan_in*]
-set_input_delay  {*}$core -min 0   [get_ports scan_in*]
+set_input_delay  {*}$core -min @lane_min_scan_in@ [get_ports scan_in*]
 set_output_delay {*}$core -max @lane_scan_out@ [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 

@@ -41,5 +41,6 @@ set core [at_mean_arrival core_clk]
 
 set_input_delay  {*}$core -max 4250 [all_inputs -no_clocks]
 set_input_delay  {*}$core -min 0    [all_inputs -no_clocks]
+@lane_min_shift@
 set_output_delay {*}$core -max 4250 [all_outputs]
 set_output_delay {*}$core -min 0    [all_outputs]
