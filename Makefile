@@ -85,7 +85,10 @@ LANE_STAMPS      := $(LANE_DIR)/stamps
 LANE_FLOORPLAN_HOOKS := flow/$(LANE)/macro_place.tcl flow/$(LANE)/regions.tcl flow/$(LANE)/pdn.tcl \
                         flow/$(LANE)/pins.tcl flow/common/scan_swap.tcl
 LANE_PLACE_HOOKS     := flow/common/scan_stitch.tcl
-LANE_CTS_HOOKS       := flow/common/sram_clock_detach.tcl flow/common/post_cts_repair.tcl
+LANE_CTS_HOOKS       := flow/common/sram_clock_detach.tcl flow/common/post_cts_repair.tcl \
+                        flow/common/scan_order.tcl
+LANE_GRT_HOOKS       := flow/common/post_grt_repair.tcl
+LANE_ROUTE_HOOKS     := flow/common/post_route_repair.tcl flow/common/hold_repair.tcl tools/pnr_hooks.tcl
 
 lane_flow         = $(call pnr_flow,$(LANE_CONFIG),$(LANE_DIR),SDC_FILE=$(abspath $(LANE_SDC)) $(1))
 
@@ -144,10 +147,16 @@ $(LANE_STAMPS)/cts.sum: $(LANE_CONFIG) $(LANE_CTS_HOOKS) FORCE
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts.sum
 	$(call lane_flow,do-cts)
 
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
+$(LANE_STAMPS)/grt.sum: $(LANE_CONFIG) $(LANE_GRT_HOOKS) FORCE
+	$(content_stamp)
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/grt.sum
 	$(call lane_flow,do-5_1_grt)
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+$(LANE_STAMPS)/route.sum: $(LANE_CONFIG) $(LANE_ROUTE_HOOKS) FORCE
+	$(content_stamp)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb $(LANE_STAMPS)/route.sum
 	$(call lane_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb

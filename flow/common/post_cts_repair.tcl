@@ -104,6 +104,9 @@ foreach {inst_name net_name} $::sram_clock_pins {
   utl::info FLW 931 "$inst_name clock through [get_full_name $buffer] on [$feed getName], $level levels above [$best getName]."
 }
 
+# Scan chains along the tree
+source $::env(SCAN_ORDER_TCL)
+
 # ----------------------------------------------------------------------------
 # Constraints behind the built tree
 # ----------------------------------------------------------------------------
@@ -112,15 +115,16 @@ read_sdc $::env(LANE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # The functional constraints hold scan_en at 0. Freed here, the shift paths
-# between neighbours on a chain get their hold repair too; sign-off's shift
-# mode holds the enable at 1 by its own constraints.
+# are timed too; sign-off's shift mode holds the enable at 1 by its own
+# constraints.
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Setup repair
 # ----------------------------------------------------------------------------
+# Hold is repaired once, on the extracted routes (post_route_repair.tcl).
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -83,16 +83,33 @@ export POST_GLOBAL_PLACE_TCL     = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 export CTS_BUF_LIST              = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING    = 1
-export HOLD_SLACK_MARGIN         = 10
+export HOLD_DELAY_CELLS          = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                                   HB4xp67_ASAP7_75t_R
+export HOLD_SETUP_MARGIN         = 55
 export SRAM_CLOCK_PIN            = clk
 export SRAM_CLOCK_BUFFER         = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_DEPTH          = 1
 export PRE_CTS_TCL               = $(COMMON_FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL              = $(COMMON_FLOW_DIR)/post_cts_repair.tcl
 
+# The chains are ordered again along the built tree before the hold repair.
+# A step to another leaf weighs as much as 50 um of wire for every level up
+# to the buffer that both leaves share.
+export SCAN_ORDER_TCL            = $(COMMON_FLOW_DIR)/scan_order.tcl
+export SCAN_ORDER_LEVEL_COST     = 50
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+export SKIP_INCREMENTAL_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL     = $(COMMON_FLOW_DIR)/post_grt_repair.tcl
+# Hold is repaired once, on the extracted routes: the global routes read
+# most ends several ps short of the extraction, and a repair there padded
+# 900 ends that the routed lane meets without a cell (runs L12, L13).
+export POST_DETAIL_ROUTE_TCL     = $(COMMON_FLOW_DIR)/post_route_repair.tcl
+export ROUTED_SETUP_MARGIN       = 0
+export ROUTED_HOLD_MARGIN        = 10
+
 export MIN_ROUTING_LAYER         = M2
 export MIN_CLK_ROUTING_LAYER     = M4
 export MAX_ROUTING_LAYER         = M6
