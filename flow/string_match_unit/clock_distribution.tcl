@@ -7,6 +7,7 @@ global block dbu sinks clock_cells clock_nets leaf_nets head_cell driver_cell tr
 set flow_dir     [file dirname [file normalize [info script]]]
 source [file join $flow_dir estimates.tcl]
 source [file join $flow_dir clock_groups.tcl]
+source $::env(PNR_HOOKS)
 
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
@@ -311,7 +312,7 @@ create_ndr -name clock_trunk -width {M6:M7 *2}
 foreach net $clock_nets {
   if {$net ni $leaf_nets} {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers M6-M7 [get_nets [$net getName]]
+    route_on_layers M6-M7 [get_nets [$net getName]]
     set_dont_touch [get_nets [$net getName]]
   }
 }

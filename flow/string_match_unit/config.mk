@@ -143,6 +143,9 @@ export SKIP_CTS_REPAIR_TIMING    = 1
 # A small hold margin, since global routing and the routed repair check hold
 # again; setup keeps 15 ps for what extraction adds to the global routes.
 export HOLD_SLACK_MARGIN         = 5
+export HOLD_DELAY_CELLS          = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                                   HB4xp67_ASAP7_75t_R
+export HOLD_SETUP_MARGIN         = 55
 export SETUP_SLACK_MARGIN        = 15
 export POST_CTS_TCL              = $(TOP_FLOW_DIR)/post_cts.tcl
 export PORT_BUFFER_CELL          = BUFx4_ASAP7_75t_L
@@ -156,9 +159,11 @@ export POST_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL     = $(TOP_FLOW_DIR)/post_route.tcl
 # Sign-off of run T16 read the class table path to lane 0 19 ps slower and
 # lane 6's result into the strip 2 ps shorter than the routed repair did
-# (setup -3.7 ps, hold -1.2 ps), so the repair aims 25 ps and 8 ps clear.
+# (setup -3.7 ps, hold -1.2 ps), so the repair aims 25 ps clear of setup.
+# Flat timing of run T31 read the delay cells' ends 6 ps below the routed
+# repair's 8 ps of hold, so the repair aims 12 ps clear of hold.
 export ROUTED_SETUP_MARGIN       = 25
-export ROUTED_HOLD_MARGIN        = 8
+export ROUTED_HOLD_MARGIN        = 12
 
 export MIN_ROUTING_LAYER         = M2
 export MIN_CLK_ROUTING_LAYER     = M4

@@ -10,7 +10,7 @@
 # clock network and the hold repair's cells are left alone. Hold at the
 # fast corner, in the grade's constraints, may not fall below where it
 # stood, nor below zero; the stage stops with an error otherwise. The
-# database is written back in place.
+# routed database (STAGE_ODB) is kept, and the result goes to ECO_ODB.
 
 set started      [clock seconds]
 set lib_dir      $::env(PLATFORM_DIR)/lib/NLDM
@@ -70,6 +70,119 @@ proc twin {cell} {
   return $name
 }
 
+# ----------------------------------------------------------------------------
+# SLVT cells back to LVT where the grade leaves room
+# ----------------------------------------------------------------------------
+# The repairs before the route choose threshold voltages path by path and
+# leave SLVT cells where slack is to spare. Each SLVT cell of logic with
+# ECO_RECOVER_SLACK or more through it goes back to its LVT twin, a round at
+# a time; swaps on any path that then falls below ECO_RECOVER_FLOOR are
+# undone, so no path ends below that floor or below where it stood.
+proc lvt_twin {cell} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.+)_ASAP7_75t_SL$} $master -> base]} {
+    return ""
+  }
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TIE|TAP|FILL|DECAP)} $base]} {
+    return ""
+  }
+  if {[get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+    return ""
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_L
+  if {[$::db findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+# Worst setup slack through a cell's output, or "" off the timed data paths
+proc cell_slack {cell} {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < 1e6 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Cells of a path's data part, from its endpoint back to the launching
+# register's clock pin
+proc path_cells {path} {
+  set cells {}
+  foreach pin [[$path path] pins] {
+    if {[get_property $pin is_hierarchical]} {
+      continue
+    }
+    if {[get_property $pin is_register_clock]} {
+      break
+    }
+    lappend cells [get_full_name [get_cells -of_objects $pin]]
+  }
+  return $cells
+}
+
+set recover_slack $::env(ECO_RECOVER_SLACK)
+set recover_floor $::env(ECO_RECOVER_FLOOR)
+set slvt_before  [llength [get_cells -hierarchical -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]]
+set recovered    {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set changed [dict create]
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
+    set master [lvt_twin $cell]
+    set slack  [cell_slack $cell]
+    if {$master eq "" || $slack eq "" || $slack < $recover_slack} {
+      continue
+    }
+    dict set changed [get_full_name $cell] [get_property $cell ref_name]
+    replace_cell $cell $master
+  }
+  if {![dict size $changed]} {
+    break
+  }
+  set undone 0
+  while {1} {
+    set back {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $recover_floor \
+                    -group_path_count 20000 -endpoint_path_count 1] {
+      foreach name [path_cells $path] {
+        if {[dict exists $changed $name]} {
+          lappend back $name
+        }
+      }
+    }
+    set back [lsort -unique $back]
+    if {![llength $back]} {
+      break
+    }
+    foreach name $back {
+      replace_cell [get_cells $name] [dict get $changed $name]
+      dict unset changed $name
+      incr undone
+    }
+  }
+  lappend recovered {*}[dict keys $changed]
+  utl::info FLW 998 [format "Recovery round %d: %d SLVT cells to LVT, %d undone, setup now %.1f ps." \
+    $round [dict size $changed] $undone [worst max slow]]
+  if {![dict size $changed]} {
+    break
+  }
+}
+set slvt_after   [llength [get_cells -hierarchical -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]]
+utl::info FLW 999 "SLVT cells $slvt_before -> $slvt_after after the recovery."
+
+# ----------------------------------------------------------------------------
+# Swaps to SLVT on the paths that miss the grade
+# ----------------------------------------------------------------------------
 set setup_before [worst max slow]
 set hold_before  [worst min fast]
 utl::info FLW 990 [format "Grade constraints %s: setup %.1f ps (slow), hold %.1f ps (fast)." \
@@ -135,4 +248,4 @@ if {$setup_after < $margin} {
   utl::warn FLW 995 [format "Setup stays %.1f ps, below the margin of %.1f ps." $setup_after $margin]
 }
 
-write_db $::env(STAGE_ODB)
+write_db $::env(ECO_ODB)

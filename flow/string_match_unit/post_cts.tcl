@@ -67,7 +67,8 @@ while {[llength $frontier] > 0} {
     }
   }
 }
-set_net_routing -layers M6-M7 $enable_nets
+source $::env(PNR_HOOKS)
+route_on_layers M6-M7 $enable_nets
 utl::info FLW 972 "load_valid: [llength $enable_nets] nets kept to M6 and M7."
 
 # ----------------------------------------------------------------------------
@@ -86,8 +87,10 @@ if {$::env(CTS_SNAPSHOTS)} {
 # derates on a tree of about 580 ps, more than the default share of buffers.
 # Hold cells go only where hold is missed: the repair otherwise pads ends
 # that meet it, and the outputs then missed setup.
+source [file join [file dirname [file dirname [file normalize [info script]]]] common hold_repair.tcl]
+
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent 60 -hold_missed_only
+repair_setup_then_hold {} [list -max_buffer_percent 60 {*}[hold_missed_only]]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -31,8 +31,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+source $::env(PNR_HOOKS)
+source [file join [file dirname [file dirname [file normalize [info script]]]] common hold_repair.tcl]
+
 estimate_parasitics -global_routing
-repair_timing_helper -max_buffer_percent 60 -hold_missed_only
+repair_setup_then_hold {} [list -max_buffer_percent 60 {*}[hold_missed_only]]
 
 global_route -start_incremental
 detailed_placement

@@ -8,6 +8,15 @@
 # only what it changes.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
+
+# The stock detailed-route step sets no do-not-use list, so the repair
+# below would take any barred cell freely. The delay cells are kept for its
+# hold repair, under the same setup margin as before the route.
+source $::env(PNR_HOOKS)
+set_dont_use $::env(DONT_USE_CELLS)
+set delay_cells  [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $delay_cells
+reserve_for_hold $delay_cells
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
@@ -30,9 +39,7 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # As before the route, hold cells go only where hold is missed. Rounds are
 # made for any gain, since the ends that miss do so by a few ps at most.
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] -hold_args -hold_missed_only \
-  -all_gains
+repair_on_extraction $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) 1
 
 report_worst_slack -max
 report_worst_slack -min

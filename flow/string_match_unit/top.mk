@@ -28,11 +28,13 @@ TOP_FLOORPLAN_HOOKS := flow/$(TOP)/lanes.tcl flow/$(TOP)/regions.tcl flow/$(TOP)
 TOP_PLACE_HOOKS     := flow/$(TOP)/estimates.tcl flow/$(TOP)/scan_chains.tcl flow/common/scan_stitch.tcl \
                        flow/$(TOP)/clock_groups.tcl
 TOP_CTS_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/clock_distribution.tcl flow/$(TOP)/clock_groups.tcl \
-                       flow/$(TOP)/post_cts.tcl flow/$(TOP)/clock_heads.tcl flow/$(TOP)/lane_clocks.tcl
+                       flow/$(TOP)/post_cts.tcl flow/$(TOP)/clock_heads.tcl flow/$(TOP)/lane_clocks.tcl \
+                       flow/common/hold_repair.tcl tools/pnr_hooks.tcl
 TOP_GRT_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/post_grt.tcl flow/$(TOP)/clock_heads.tcl \
-                       flow/$(TOP)/lane_clocks.tcl
+                       flow/$(TOP)/lane_clocks.tcl flow/common/hold_repair.tcl tools/pnr_hooks.tcl
 TOP_ROUTE_HOOKS     := flow/$(TOP)/post_route.tcl flow/$(TOP)/clock_heads.tcl flow/$(TOP)/lane_clocks.tcl \
-                       flow/$(TOP)/eco_grade.tcl $(TOP_ECO_SDC)
+                       tools/pnr_hooks.tcl
+TOP_ECO_INPUTS      := flow/$(TOP)/eco_grade.tcl $(TOP_ECO_SDC)
 
 # The top's layout runs are pinned to six threads, so that a run repeats
 # exactly; run T17 was made so.
@@ -43,6 +45,13 @@ TOP_THREADS      := 6
 # of sign-off; at most this many rounds.
 TOP_ECO_MARGIN   := 5
 TOP_ECO_ROUNDS   := 6
+
+# Ahead of those swaps, SLVT cells with this much setup slack at the
+# faster grade go back to LVT, where no path falls below the floor: at
+# least 28 ps more at the main grade, whose port budgets are 27 to 30 ps
+# longer, and so above release 1.2's worst setup there.
+TOP_RECOVER_SLACK := 40
+TOP_RECOVER_FLOOR := 25
 
 top_flow          = $(call pnr_flow,$(TOP_CONFIG),$(TOP_DIR),SDC_FILE=$(abspath $(TOP_SDC)) \
                       TOP_BUILD_DIR=$(abspath $(TOP_DIR)) LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) \
@@ -144,15 +153,31 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sum
 $(TOP_STAMPS)/route.sum: $(TOP_CONFIG) $(TOP_ROUTE_HOOKS) FORCE
 	$(content_stamp)
 
-# The routed top, then the faster grade's Vt swaps on it in place
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
-	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	STAGE_ODB=$(abspath $@) ECO_SDC=$(abspath $(TOP_ECO_SDC)) LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) \
-	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+# The routed and filled top, as the router leaves it
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
+	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route.sdc)
+
+# The faster grade's Vt swaps on a copy of the routed top; a new margin
+# redoes this stage alone
+$(TOP_STAMPS)/eco.sum: $(TOP_ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "margin $(TOP_ECO_MARGIN) rounds $(TOP_ECO_ROUNDS)"; \
+	  echo "recover $(TOP_RECOVER_SLACK) floor $(TOP_RECOVER_FLOOR)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_RESULTS)/5_4_eco_grade.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sum
+	STAGE_ODB=$(abspath $<) ECO_ODB=$(abspath $@) ECO_SDC=$(abspath $(TOP_ECO_SDC)) \
+	LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	ECO_RECOVER_SLACK=$(TOP_RECOVER_SLACK) ECO_RECOVER_FLOOR=$(TOP_RECOVER_FLOOR) \
 	  $(call pnr_script_threads,flow/$(TOP)/eco_grade.tcl,$(TOP_THREADS)) \
 	  > $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log 2>&1 \
 	  || (tail -20 $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log; exit 1)
-	@grep -E 'FLW-099[0-2]|FLW-0995' $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log
+	@grep -E 'FLW-099[0-2]|FLW-099[589]' $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log
+
+# The stock finish reads the routed database under this name
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco_grade.odb
+	cp $< $@
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/lane_gds.sum
 	$(call top_flow,do-finish do-gds)
