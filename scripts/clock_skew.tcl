@@ -215,6 +215,8 @@ dict for {clock registers} $sinks {
   set port_worst [expr {max($port_worst, abs($low), abs($high))}]
   puts [format "  %-9s mean %6.1f over %5d registers, %5d on port paths from %+6.1f to %+6.1f (limit %.0f)" \
     $clock $center [llength $own] [llength $offsets] $low $high $port_limit]
+  puts [format "  %-9s port registers' mean %+6.1f from the mean, latest register %6.1f" \
+    $clock [mean $offsets] [tcl::mathfunc::max {*}$own]]
 }
 
 # ============================================================================

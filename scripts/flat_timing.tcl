@@ -209,6 +209,51 @@ foreach bus {carry_in class_table wr_data command end_state result} {
 }
 
 # ----------------------------------------------------------------------------
+# Delay cells by setup slack
+# ----------------------------------------------------------------------------
+# Hold repair may take a delay cell only where setup keeps its slack at the
+# slow corner; the worst setup slack through each one, by level and band
+if {$corner eq "slow"} {
+  set bands      {0 10 25 50 100 200}
+  set band_count [dict create]
+  set unread     {}
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ HB*"] {
+    set name  [get_full_name $cell]
+    set level [expr {[string match g_lane* $name] ? "lane" : "top"}]
+    set slack ""
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq "output"} {
+        set slack [get_property $pin slack_max]
+      }
+    }
+    if {![string is double -strict $slack]} {
+      lappend unread $name
+      continue
+    }
+    set band ">=[lindex $bands end]"
+    if {$slack < [lindex $bands 0]} {
+      set band "<[lindex $bands 0]"
+    } else {
+      foreach low [lrange $bands 0 end-1] high [lrange $bands 1 end] {
+        if {$slack < $high} {
+          set band "$low-$high"
+          break
+        }
+      }
+    }
+    dict incr band_count "$level $band"
+  }
+  puts "Delay cells by worst setup slack through them, ps (level band count)"
+  foreach key [lsort -dictionary [dict keys $band_count]] {
+    puts [format "  %-4s %-8s %6d" {*}$key [dict get $band_count $key]]
+  }
+  if {[llength $unread]} {
+    puts "FAIL: no setup slack read at [llength $unread] delay cells, first [lindex $unread 0]"
+    lappend untimed "delay cell slack"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Setup paths by class
 # ----------------------------------------------------------------------------
 # Every endpoint below 20 ps of setup slack, grouped by launching and
