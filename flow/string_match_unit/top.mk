@@ -41,9 +41,10 @@ TOP_ECO_INPUTS      := flow/$(TOP)/eco_grade.tcl $(TOP_ECO_SDC)
 TOP_THREADS      := 6
 
 # The faster grade's Vt swaps aim every path this far clear of its setup at
-# the slow corner on the flow's extraction, which read run T23 11 ps short
-# of sign-off; at most this many rounds.
-TOP_ECO_MARGIN   := 5
+# the slow corner on the flow's extraction, which read run T23's register
+# paths 11 ps short of sign-off, but run T33's match_index port paths 5.6 ps
+# above flat timing with the hand-off constraints; at most this many rounds.
+TOP_ECO_MARGIN   := 12
 TOP_ECO_ROUNDS   := 6
 
 # Ahead of those swaps, SLVT cells with this much setup slack at the
