@@ -47,7 +47,7 @@ set_input_delay  {*}$core -min 0   [get_ports {rd_* ld_* push_* drain_*}]
 
 # Hold copy and reset
 set_input_delay  {*}$core -max 520 [get_ports hold]
-set_input_delay  {*}$core -min 34  [get_ports hold]
+set_input_delay  {*}$core -min 30  [get_ports hold]
 set_input_delay  {*}$core -max 550 [get_ports rst]
 set_input_delay  {*}$core -min 0   [get_ports rst]
 

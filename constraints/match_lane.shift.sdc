@@ -43,7 +43,7 @@ set core [at_mean_arrival core_clk]
 
 set_input_delay  {*}$core -max 4250 [all_inputs -no_clocks]
 set_input_delay  {*}$core -min 0    [all_inputs -no_clocks]
-set_input_delay  {*}$core -min 34  [get_ports hold]
+set_input_delay  {*}$core -min 30  [get_ports hold]
 set_input_delay  {*}$core -min 15  [get_ports wr_data*]
 set_input_delay  {*}$core -min 88  [get_ports carry_in*]
 set_output_delay {*}$core -max 4250 [all_outputs]

@@ -4,7 +4,8 @@
 
 # A branch's registers are brought to the arrival of the lane registers they
 # face: its tap's lane pin plus the lane's own tree from its view. Branches
-# of the centre aim at the mean of the eight lanes. Balance cells go in ahead
+# of the centre aim CLOCK_CENTRE_LAG after the mean of the eight lanes.
+# Balance cells go in ahead
 # of the branch head, never at a leaf, and come out again where a branch has
 # grown late. Arrivals are the slow corner's late ones, the view's tree
 # derated as the top's clock paths are.
@@ -224,7 +225,7 @@ proc head_errors {stage} {
     if {[regexp {^(strip|south)(\d+)_} $key -> kind lane]} {
       set target [dict get $targets $lane]
     } else {
-      set target $centre
+      set target [expr {$centre + $::env(CLOCK_CENTRE_LAG)}]
     }
     set arrival [branch_arrival $head]
     dict set errors $key [list $head $arrival $target]

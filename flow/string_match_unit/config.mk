@@ -125,10 +125,15 @@ export CLOCK_TRUNK_SPAN          = 125.0
 # Balance cells ahead of each branch head bring its registers to its lane's
 # boundary registers (tap plus the lane's own tree); branches of the centre
 # aim at the lanes' mean. The lane's view gives its latest register
-# (max_clock_tree_path); its 707 boundary registers come 17 ps earlier on
-# run L7 (make clock-skew, slow). CLOCK_CHAIN_STEP is the first guess of a
-# balance cell's delay, measured after each round.
-export CLOCK_LANE_LEAD           = 17.0
+# (max_clock_tree_path); its 707 boundary registers come 14.6 ps earlier on
+# run L18 (17 ps on run L7; make clock-skew, slow). The centre's balance
+# chain runs about 29 ps early of the mean at the fast corner when it meets
+# the mean at the slow one (run T34), so the centre aims 8 ps late there to
+# keep its port registers within 30 ps of the mean at every corner.
+# CLOCK_CHAIN_STEP is the first guess of a balance cell's delay, measured
+# after each round.
+export CLOCK_LANE_LEAD           = 14.6
+export CLOCK_CENTRE_LAG          = 8.0
 export CLOCK_CHAIN_CELL          = BUFx4_ASAP7_75t_L
 export CLOCK_CHAIN_STEP          = 15.0
 export CLOCK_CHAIN_MAX           = 24
