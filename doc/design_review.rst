@@ -419,3 +419,63 @@ given.
        paths, which carry the clock OCV of the structure as built.
      - doc/budgets.rst section 7 against the first slow-corner paths at
        0.882 ns (runs/grade_1133.rst section 2)
+
+6 Release 1.3 review
+====================
+
+The hold-buffer recovery (doc/plan.rst section 14) was checked against the
+requirements, the rest of the plan and both grades' limits before the first
+script, by working cases through it. The table below lists the findings
+and where each is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``class_table`` is launched on the centre branch, which parts from
+       the lane's clock at the root, so flat hold derates about 940 ps of
+       unshared clock path at the slow corner (47 ps) where the lane's own
+       check derates its 268 ps (13.4 ps). A budget of clock to output and
+       wire less the boundary skew is up to 34 ps too kind, and the top's
+       repair would put the buffers back on up to 3,136 nets.
+     - serious
+     - Each lane input group's budget is the difference of flat and
+       lane-alone hold slack at the pin, both without the lane's own hold
+       buffers and with clock pessimism removal from the parting point,
+       less the top's routed hold margin; the least over lanes, corners,
+       modes, grades and the tops it was derived on, and only where
+       positive. ``class_table`` keeps 0.
+     - doc/budgets.rst section 8; ``make lane-hold-budgets`` on the final
+       build; flat hold at every corner in both modes; the census of both
+       levels against the baseline (runs/release_1_3.rst)
+   * - H2
+     - "Twice the fast delay" admits an ``HB4xp67`` on a path with 67.6 ps
+       of slack, which ends at -2.5 ps with the late derate; and a path at
+       +65 ps at 0.937 ns that takes an ``HB3xp67`` ends at -43 ps in the
+       faster grade.
+     - moderate
+     - A delay cell goes only where the setup slack at the slow corner
+       stays 55 ps clear after it, the difference of the grades' periods,
+       in every hold repair that may take one (after the tree, on the
+       global routes, on the extraction).
+     - setup at the slow corner of both grades, flat and at each level;
+       the delay cells by setup slack band in flat timing
+       (runs/release_1_3.rst)
+   * - H3
+     - No SLVT cell is removed while the unit falls from 195,465 cells to
+       about 179,000, so the SLVT share rises by about 9% of its value;
+       the lane loses about 120 um2 of hold buffers on its frozen outline,
+       and its utilization falls below the 54% at which it was sized.
+     - moderate
+     - Both moves are stated and accepted. The SLVT count may not rise:
+       the routed top's scripted stage returns SLVT cells with slack to
+       spare to LVT before the faster grade's swaps. The share stays
+       within 10% and the 28% limit; the lane's utilization is recorded.
+     - the SLVT check of both levels and the floorplan check's
+       utilization, in the run table against release 1.2

@@ -510,3 +510,78 @@ order:
    extraction, hold unchanged at +8.3 ps).
 
 No register was duplicated (the third means): none was needed.
+
+14 Hold-buffer recovery
+=======================
+
+Release 1.2 held 26,409 hold buffers in 195,465 placed cells: 9,169 at the
+top and 2,155 in each lane, all ``BUFx2`` and ``BUFx4`` but 181
+``HB1xp67``/``HB2xp67`` at the top. Release 1.3 removes the causes of most
+of them with no change to the RTL, the bench, the pins, the outlines or the
+clock distribution of section 9, and is signed off at both grades of
+section 13. The baseline and the end classes are counted by ``make
+hold-census`` (runs/hold_census.rst).
+
+14.1 Delay cells
+----------------
+
+The platform's do-not-use list bars every ``xp`` cell, the delay cells
+among them, so the hold repair had only buffers of 13 to 18 ps at the fast
+corner. The RVT delay cells ``HB1xp67`` to ``HB4xp67`` (13 to 42 ps there)
+are freed for the hold repair alone: the router reserves them for it, so
+that no setup repair or sizing chooses them, and they are barred again
+after it. Synthesis never sees them. A delay cell goes only where the setup
+slack at the slow corner stays 55 ps clear after it, the difference of the
+two grades' periods, so that a path which takes one still meets the faster
+grade; the flat timing at both grades lists the delay cells by the setup
+slack through them. The stock detailed-route step sets no do-not-use list,
+which is how release 1.2's routed repair took 181 ``xp`` cells; the routed
+repair now sets the list itself.
+
+14.2 Where the hold repair runs
+-------------------------------
+
+At the top, ``load_data`` carries 2,048 of the top's hold chains: its
+minimum input delay of 0 ps is the specification's, and each bit needs
+about 55 ps at the fast corner, two delay cells. The top repairs hold after
+the tree, on the global routes and on the extracted routes, as before, with
+the delay cells at each of the three.
+
+In the lane, the global routes read most ends several ps shorter than the
+extraction does: a repair there padded about 900 ends that the routed lane
+meets with no cell. The lane therefore repairs setup alone before the
+detailed route, and hold once, on the extraction after it, with a margin of
+10 ps (``ROUTED_HOLD_MARGIN``), which the lane's sign-off reads about 4 ps
+lower.
+
+14.3 Scan chains of the lane
+----------------------------
+
+The lane's chains were stitched by placement before its clock tree was
+built, so most links joined registers on different leaf buffers or behind
+different clock gates. After the tree is built they are ordered again
+(``flow/common/scan_order.tcl``): depth first through the tree, nearest
+subtree first, a short tour within each leaf, cut into six chains of even
+length at most 600 long. The ports, the chain count and the first and last
+registers' rules stay.
+
+14.4 Lane hold budgets
+----------------------
+
+Each lane input group's minimum input delay is raised by what the top side
+brings to the pin beyond the lane's own check, less the top's routed hold
+margin, measured flat against the lane alone on a top built on the new lane
+(doc/budgets.rst section 8). The top is synthesized again over each new
+lane view, so its launch into the lane moves by up to 20 ps from one build
+to the next; the budgets are the least over the builds that they were
+derived on, and checked again on the final one.
+
+14.5 SLVT cells
+---------------
+
+The SLVT cell count may not rise above release 1.2's. The routed top's
+scripted stage first returns SLVT cells of logic with 40 ps or more of
+setup slack at the faster grade to their LVT twins, undoing any swap on a
+path that then falls below 25 ps, and then swaps the cells of the paths
+that miss the faster grade to SLVT as before. Both are footprint swaps with
+no wire changed.
