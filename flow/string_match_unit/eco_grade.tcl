@@ -7,14 +7,17 @@
 # path below ECO_SETUP_MARGIN to its SLVT twin, a round at a time, until no
 # such path is left or no cell on them can be swapped. A Vt twin has the
 # same footprint and pins, so no wire changes. Registers, clock gates, the
-# clock network and the hold repair's cells are left alone. Hold at the
-# fast corner, in the grade's constraints, may not fall below where it
-# stood, nor below zero; the stage stops with an error otherwise. The
-# routed database (STAGE_ODB) is kept, and the result goes to ECO_ODB.
+# clock network and the hold repair's cells are left alone. The routed
+# database (STAGE_ODB) is kept, and the result goes to ECO_ODB.
 
 set started      [clock seconds]
 set lib_dir      $::env(PLATFORM_DIR)/lib/NLDM
-set corners      {slow SS fast FF}
+# The port budgets count from the register nearest the mean arrival at the
+# corners loaded, and sign-off picks it at each corner alone, so the swaps
+# time the slow corner by itself; with the fast corner loaded too, run T39's
+# scan_out[56] read 50 ps more slack than sign-off's reference gives it.
+# Hold at the fast corner is checked after the stage (eco_hold.tcl).
+set corners      {slow SS}
 
 define_corners {*}[dict keys $corners]
 dict for {corner process} $corners {
@@ -184,9 +187,8 @@ utl::info FLW 999 "SLVT cells $slvt_before -> $slvt_after after the recovery."
 # Swaps to SLVT on the paths that miss the grade
 # ----------------------------------------------------------------------------
 set setup_before [worst max slow]
-set hold_before  [worst min fast]
-utl::info FLW 990 [format "Grade constraints %s: setup %.1f ps (slow), hold %.1f ps (fast)." \
-  [file tail $::env(ECO_SDC)] $setup_before $hold_before]
+utl::info FLW 990 [format "Grade constraints %s: setup %.1f ps (slow)." \
+  [file tail $::env(ECO_SDC)] $setup_before]
 
 set swapped      {}
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -234,15 +236,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 set setup_after  [worst max slow]
-set hold_after   [worst min fast]
-utl::info FLW 992 [format "%d cells swapped in all; setup %.1f ps (slow), hold %.1f ps (fast), in %d s." \
-  [llength $swapped] $setup_after $hold_after [expr {[clock seconds] - $started}]]
+utl::info FLW 992 [format "%d cells swapped in all; setup %.1f ps (slow), in %d s." \
+  [llength $swapped] $setup_after [expr {[clock seconds] - $started}]]
 foreach entry $swapped {
   lassign $entry name from to
   utl::info FLW 993 "Swapped $name: $from -> $to."
-}
-if {$hold_after < 0 && $hold_after < $hold_before} {
-  utl::error FLW 994 [format "Hold fell to %.1f ps (from %.1f ps) at the fast corner." $hold_after $hold_before]
 }
 if {$setup_after < $margin} {
   utl::warn FLW 995 [format "Setup stays %.1f ps, below the margin of %.1f ps." $setup_after $margin]

@@ -20,9 +20,12 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # The port buffering before placement passes over some ports (issue_valid,
 # ring_rst_n). Each gets a buffer here, kept out of the repairs, which would
-# take it out again. The clocks and scan_en, which case analysis holds in
-# both modes, need none, nor do the reserved operation bits, which reach
-# nothing.
+# take it out again. Where a repair's buffer stands alone on an input's net
+# in place of the port buffer, it is kept out of the repairs too: on runs
+# T35 and T36 the setup repair rebuilt issue_valid's buffer and its load
+# into one gate on the port. The clocks and scan_en, which case analysis
+# holds in both modes, need none, nor do the reserved operation bits,
+# which reach nothing.
 set block        [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -32,11 +35,21 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
     continue
   }
-  set buffered 0
+  set buffers {}
   foreach iterm [$net getITerms] {
     if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
+      lappend buffers [$iterm getInst]
     }
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffered [expr {[llength $buffers] == 1 && [llength [$net getITerms]] == 1}]
+    set buffer   [lindex $buffers 0]
+    if {$buffered && ![string match input* [$buffer getName]]} {
+      set_dont_touch [get_cells [$buffer getName]]
+      utl::info FLW 973 "Port [$bterm getName] keeps [$buffer getName] as its buffer."
+    }
+  } else {
+    set buffered [expr {[llength $buffers] > 0}]
   }
   if {!$buffered} {
     set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [$net getName]] \

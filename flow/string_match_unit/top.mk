@@ -34,7 +34,7 @@ TOP_GRT_HOOKS       := flow/$(TOP)/estimates.tcl flow/$(TOP)/post_grt.tcl flow/$
                        flow/$(TOP)/lane_clocks.tcl flow/common/hold_repair.tcl tools/pnr_hooks.tcl
 TOP_ROUTE_HOOKS     := flow/$(TOP)/post_route.tcl flow/$(TOP)/clock_heads.tcl flow/$(TOP)/lane_clocks.tcl \
                        tools/pnr_hooks.tcl
-TOP_ECO_INPUTS      := flow/$(TOP)/eco_grade.tcl $(TOP_ECO_SDC)
+TOP_ECO_INPUTS      := flow/$(TOP)/eco_grade.tcl flow/$(TOP)/eco_hold.tcl $(TOP_ECO_SDC) $(TOP_SDC)
 
 # The top's layout runs are pinned to six threads, so that a run repeats
 # exactly; run T17 was made so.
@@ -42,8 +42,8 @@ TOP_THREADS      := 6
 
 # The faster grade's Vt swaps aim every path this far clear of its setup at
 # the slow corner on the flow's extraction, which read run T23's register
-# paths 11 ps short of sign-off, but run T33's match_index port paths 5.6 ps
-# above flat timing with the hand-off constraints; at most this many rounds.
+# paths 11 ps short of sign-off, but run T33's match_index port paths
+# 5.6 ps above flat timing; at most this many rounds.
 TOP_ECO_MARGIN   := 12
 TOP_ECO_ROUNDS   := 6
 
@@ -175,6 +175,12 @@ $(TOP_RESULTS)/5_4_eco_grade.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/
 	  > $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log 2>&1 \
 	  || (tail -20 $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log; exit 1)
 	@grep -E 'FLW-099[0-2]|FLW-099[589]' $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log
+	ECO_ODB=$(abspath $@) HOLD_SDCS="$(abspath $(TOP_SDC) $(TOP_ECO_SDC))" \
+	LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	  $(call pnr_script_threads,flow/$(TOP)/eco_hold.tcl,$(TOP_THREADS)) \
+	  > $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_hold.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_hold.log; rm -f $@; exit 1)
+	@grep -E 'FLW-0989' $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_hold.log
 
 # The stock finish reads the routed database under this name
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco_grade.odb
