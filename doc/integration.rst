@@ -108,10 +108,14 @@ interface: release 1.1 clocks its registers about 360 ps earlier than
 release 1.0 at the slow corner, so the core's tree must be balanced to the
 new figures. Release 1.2 keeps release 1.1's clock network, so its
 latency is release 1.1's, in both grades: the insertion does not depend on
-the period. The table below gives the insertion delay from the pin to the
-registers, midway between the early and late arrivals, from
-``make clock-skew`` with the hand-off parasitics (release 1.0 on run T17,
-release 1.1 on run T23, release 1.2 on run T26).
+the period. Release 1.3 keeps the same distribution, with the centre
+branch aimed 8 ps late at the slow corner and a new lane tree; its
+``core_clk`` insertion is within 15 ps of release 1.2's, and its
+``ring_clk`` tree, built anew, about 22 ps later at the slow corner. The
+table below gives the insertion delay from the pin to the registers,
+midway between the early and late arrivals, from ``make clock-skew`` with
+the hand-off parasitics (release 1.0 on run T17, release 1.1 on run T23,
+release 1.2 on run T26, release 1.3 on runs L18 and T40).
 
 ==============  =====================  =======  ==========  ==========  ==========
 Clock           Sinks                  Release  Slow (ps)   Typ. (ps)   Fast (ps)
@@ -119,12 +123,15 @@ Clock           Sinks                  Release  Slow (ps)   Typ. (ps)   Fast (ps
 ``core_clk``    top registers, mean    1.0      856.6       646.4       524.6
 ``core_clk``    top registers, mean    1.1      489.0       376.7       311.9
 ``core_clk``    top registers, mean    1.2      489.0       376.7       311.9
+``core_clk``    top registers, mean    1.3      503.3       388.4       322.0
 ``core_clk``    lane registers, mean   1.0      845.6       638.0       518.3
 ``core_clk``    lane registers, mean   1.1      494.9       383.1       319.4
 ``core_clk``    lane registers, mean   1.2      494.9       383.1       319.4
+``core_clk``    lane registers, mean   1.3      503.2       390.4       326.0
 ``ring_clk``    registers, mean        1.0      350.3       264.0       213.7
 ``ring_clk``    registers, mean        1.1      277.7       214.7       177.7
 ``ring_clk``    registers, mean        1.2      277.7       214.7       177.7
+``ring_clk``    registers, mean        1.3      299.8       227.9       186.1
 ==============  =====================  =======  ==========  ==========  ==========
 
 The hand-off timing views (``string_match_unit_CORNER.lib``) carry the
@@ -132,8 +139,9 @@ insertion at the ``core_clk`` pin as its clock-tree arcs. The port budgets
 of the constraints count from the mean arrival at the top's own registers,
 so the core's registers that face the unit's ports should be clocked in
 line with that mean. On runs T23 and T26 the registers on port paths stand
-within 26.3 ps of it at every corner (14.6 ps on run T17), against the
-limit of 30 ps.
+within 26.3 ps of it at every corner (14.6 ps on run T17), and on run T40
+within 25.7, 20.7 and 27.9 ps at the slow, typical and fast corners,
+against the limit of 30 ps.
 
 5 Budgets at the ports
 ======================
@@ -170,9 +178,9 @@ helper's call. They source nothing:
 ==================  ==========  =============================================================
 Level               Clock       Reference register (clock pin), both modes and grades
 ==================  ==========  =============================================================
-top                 core_clk    ``u_results.g_entry[0].g_slice[4].slice_q[208]$_DFF_P_/CLK``
-top                 ring_clk    ``u_ring.shadow[113]$_DFFE_PP_/CLK``
-lane                core_clk    ``u_write.g_slot[0].data_q[4]$_DFF_P_/CLK``
+top                 core_clk    ``u_results.g_entry[1].g_slice[4].slice_q[179]$_DFF_P_/CLK``
+top                 ring_clk    ``u_ring.shadow[118]$_DFFE_PP_/CLK``
+lane                core_clk    ``table_q[80]$_DFF_P_/CLK``
 ==================  ==========  =============================================================
 
 The sign-off command picks its reference at each corner alone, so its

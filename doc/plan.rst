@@ -584,4 +584,15 @@ scripted stage first returns SLVT cells of logic with 40 ps or more of
 setup slack at the faster grade to their LVT twins, undoing any swap on a
 path that then falls below 25 ps, and then swaps the cells of the paths
 that miss the faster grade to SLVT as before. Both are footprint swaps with
-no wire changed.
+no wire changed. The stage times the slow corner alone, because the port
+budgets count from the register nearest the mean arrival at the corners
+loaded and sign-off picks it at each corner alone; hold at the fast corner
+is checked after it under both grades' constraints.
+
+14.6 Port buffers
+-----------------
+
+An input port whose net feeds a single buffer that a repair placed, in
+place of the port buffer, keeps that buffer out of the later repairs: the
+setup repair after the tree had otherwise rebuilt it with its load into one
+gate on the port, which leaves the port without a buffer.

@@ -129,6 +129,50 @@ reads the hand-off parasitics.
    arrival was written, and the flow's own reports of the run were
    overwritten.
 
+Release 1.3's runs (hold-buffer recovery) are recorded in
+hold_recovery.rst. They are listed below with the hold cells of one lane or
+of the top, the SLVT cells (``scripts/check_vt_share.py`` or the routed
+netlist) and, for the kept layouts, the utilization of the sign-off
+placement check. The layout of release 1.3 is lane run L18 (repeated by
+L19) and top run T40.
+
+=====  =====  ==================================================  =====  =====  ===========
+Run    Level  Change                                              Hold   SLVT   Utilization
+=====  =====  ==================================================  =====  =====  ===========
+L7     lane   release 1.2                                         2,155  15     53.6%
+L10a   lane   delay cells after the tree, buffers on the routes   1,792  n/k    n/k
+L10b   lane   delay cells in both repairs                         1,917  19     n/k
+L10c   lane   hold on the global routes alone                     1,726  n/k    n/k
+L10d   lane   chains ordered along the tree                       1,088  6      n/k
+L11    lane   first hold budgets                                  948    8      n/k
+L12    lane   routed repair, 3 ps on the global routes            939    8      n/k
+L13    lane   hold on the extraction alone, 8 ps                  181    8      n/k
+L14    lane   routed margin 10 ps                                 220    8      n/k
+L16    lane   budgets of run T29                                  228    9      n/k
+L17    lane   budgets, least over the tops                        243    9      n/k
+L18    lane   budgets with the top's 12 ps margin                 312    6      52.7%
+T26    top    release 1.2                                         9,169  2,589  65.7%
+T27a   top    delay cells in every repair                         4,131  2,852  n/k
+T27b   top    over lane L10d                                      4,367  n/k    n/k
+T28    top    routed repair with delay cells                      4,143  3,477  n/k
+T29    top    SLVT recovery in the Vt stage                       4,129  189    n/k
+T30    top    over lane L16                                       4,148  n/k    n/k
+T31    top    router's commands through the tools hook            4,144  n/k    n/k
+T33    top    routed hold margin 12 ps                            4,343  161    n/k
+T34    top    Vt stage aims 12 ps                                 4,343  368    n/k
+T35    top    centre aimed 8 ps late, lane lead 14.6 ps           4,345  245    n/k
+T36    top    input ports fed by buffers alone, not kept          4,345  n/k    n/k
+T37    top    a repair's lone port buffer kept                    4,343  n/k    n/k
+T38    top    Vt stage aims 30 ps, not kept                       4,343  n/k    n/k
+T39    top    Vt stage aims 45 ps, not kept                       4,343  n/k    n/k
+T40    top    Vt stage on the slow corner alone                   4,338  412    see below
+=====  =====  ==================================================  =====  =====  ===========
+
+The unit holds 6,834 hold cells on runs L18 and T40 (4,338 and 8 x 312)
+against 26,409 on runs L7 and T26, and 460 SLVT cells (412 and 8 x 6)
+against 2,709 (2,589 and 8 x 15): 1.1% of the top's cells and 0.04% of
+the lane's (6.3% and 0.1% on release 1.2).
+
 2 Sign-off runs
 ===============
 

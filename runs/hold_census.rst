@@ -85,16 +85,16 @@ run again with ``CENSUS_CORNERS=fast CENSUS_MODES=shift`` into
 
 The cells named ``hold<N>`` at each level are listed below.
 
-==================  =======  =======
-Master              Top      Lane
-==================  =======  =======
-BUFx2_ASAP7_75t_R   5,796    1,347
-BUFx4_ASAP7_75t_R   3,192    808
-HB2xp67_ASAP7_75t_R 105      0
-HB1xp67_ASAP7_75t_R 76       0
-Total               9,169    2,155
-Chains              2,083    1,586
-==================  =======  =======
+===================  =======  =======
+Master               Top      Lane
+===================  =======  =======
+BUFx2_ASAP7_75t_R    5,796    1,347
+BUFx4_ASAP7_75t_R    3,192    808
+HB2xp67_ASAP7_75t_R  105      0
+HB1xp67_ASAP7_75t_R  76       0
+Total                9,169    2,155
+Chains               2,083    1,586
+===================  =======  =======
 
 The top's netlist holds 286 ``HB1xp67`` and ``HB2xp67`` instances in all.
 181 of them are hold cells. The other 105 (97 ``HB2xp67``, 8 ``HB1xp67``)
