@@ -25,7 +25,82 @@ Release  Commit    Layouts        Change
                                   source
 =======  ========  =============  ======================================================
 
-2 Release 1.2
+2 Release 1.3 candidate
+=======================
+
+Release 1.3 is not yet released, and release 1.2 stays the released set.
+The candidate's flow is at commit 798ba1f and its layouts are lane run L18
+and top run T40 (runs/hold_recovery.rst). It removes three quarters of
+release 1.2's hold buffers (doc/plan.rst section 14) with the RTL, bench,
+pins, outlines and clock distribution of release 1.2.
+
+2.1 What changed
+----------------
+
+=================================  ==============================================================
+Change                             Effect
+=================================  ==============================================================
+Delay cells in the hold repair     ``HB1xp67`` to ``HB4xp67`` (RVT) freed for hold repair alone,
+                                   under a 55 ps setup margin; the routed repairs set the
+                                   do-not-use list themselves
+Lane hold repair                   once, on the extraction after the detailed route
+Lane scan chains                   ordered along the built tree (``flow/common/scan_order.tcl``)
+Lane hold budgets                  ``[lane_hold]`` in ``constraints/grades.toml``, derived flat
+                                   against the lane alone (doc/budgets.rst section 8)
+Top's Vt stage                     on a database of its own (``5_4_eco_grade.odb``); SLVT cells
+                                   with slack to spare back to LVT, then the faster grade's swaps
+                                   aimed 12 ps clear
+Clock constants                    the lane's lead measured on the new lane (14.6 ps); the centre
+                                   branch aimed 8 ps late at the slow corner
+Port buffers                       a repair's lone buffer on an input's net kept as its port
+                                   buffer
+Vt stage corners                   the slow corner alone, as sign-off picks the port budgets'
+                                   reference; hold at the fast corner checked after it
+Census                             ``make hold-census`` counts both levels by end class, clock
+                                   relation and need (runs/hold_census.rst)
+=================================  ==============================================================
+
+2.2 Sign-off so far
+-------------------
+
+The whole sign-off runs of the candidate were made in a clean clone
+(runs/release_1_3.rst) with ``--record``, which writes the figures that a
+later run's record check compares with:
+
+.. code-block:: text
+
+   SIGNOFF PASS match_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS string_match_unit: 31 passed; not applicable: frozen, antenna, record
+   SIGNOFF FAIL match_lane_1133 (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF FAIL string_match_unit_1133 (not signed off): 18 passed; failed: levels (the lane's 1133 run)
+   SIGNOFF PASS match_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels   (--release)
+
+At 0.937 ns the lane reads setup +49.7 ps and hold +6.1 ps, 30.1 mW and a
+static drop of 0.40%; the top setup +43.8 ps and hold +9.6 ps in both
+modes, 254.0 mW for the unit and 1.09%. Flat timing across the hierarchy
+reads setup +40.2 ps and +10.3 ps at the two grades, hold +6.2 ps.
+
+The top's run at 0.882 ns was limited to the checks that give recorded
+figures (``--only``); every one of them passed (setup +10.4 ps, hold
++9.6 ps, 268.8 mW, static drop 1.15%) but the levels check, which fails
+because the lane's run of the grade failed. The top's ``--release`` runs
+and the grade's lane and top ``--release`` runs were not made.
+
+2.3 Open
+--------
+
+The lane misses setup at 0.882 ns on its ``first_byte`` outputs
+(-42.8 ps, sign-off of ``match_lane_1133``): the grade's lane budget there
+(700 ps) leaves the lane 182 ps against 367 ps at 0.937 ns, and the lane
+is built and repaired to the main grade's constraints. The release-bar
+runs (``--release``) are not all made. The two items of the plan left open
+by release 1.1 stay open in both grades: a lane's boundary registers and the top registers facing them
+should be clocked within 10 ps (design review R8; 27.5, 36.4 and 50.9 ps
+at the slow, typical and fast corners, against 34.9, 42.0 and 53.9 ps on
+release 1.2), and the trunk should reach the lane pins within 200 ps (230
+to 239 ps, 226 to 235 ps on release 1.2).
+
+3 Release 1.2
 =============
 
 Release 1.2 of ``string_match_unit`` is commit d7f8d93. Its layouts are lane
@@ -37,7 +112,7 @@ The RTL, pins, outlines, bench and latencies are those of release 1.1, and
 the main grade keeps every figure of release 1.1 but the top's SLVT share,
 which rose from 6.2% to 6.3%.
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 =================================  ==============================================================
@@ -57,7 +132,7 @@ Hand-off set                       both grades' constraints in both modes; ``mak
                                    at both grades
 =================================  ==============================================================
 
-2.2 Signed off
+3.2 Signed off
 --------------
 
 Both levels have SIGNOFF PASS at both grades in the whole runs of the
@@ -91,7 +166,7 @@ The hand-off set, timed in OpenSTA from its own files, gives every worst
 slack of both levels, modes and corners within 1.3 ps of the sign-off runs
 at each grade.
 
-2.3 Open
+3.3 Open
 --------
 
 The two items of the plan that release 1.1 left open stay open in both
@@ -103,7 +178,7 @@ fast corners), and the trunk should reach the lane pins within 200 ps
 fast corner, and no balance element that tracks the lane's tree across
 corners was found.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of ``string_match_unit`` is commit 137d6e8. Its layouts are
@@ -112,7 +187,7 @@ rebuilt from that commit in a clean clone with an empty build folder, to
 the same DEF, netlist and parasitics. The RTL, pins, outlines, limits and
 bench are release 1.0's; the RTL is frozen at commit 9c7509e.
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 The table below lists the changes against release 1.0.
@@ -135,7 +210,7 @@ are clocked about 360 ps earlier at the slow corner than in release 1.0,
 and the hand-off timing views carry the new insertion at the clock pin
 (doc/integration.rst section 4).
 
-3.2 Signed off
+4.2 Signed off
 --------------
 
 Both levels have SIGNOFF PASS in the whole runs of the release build
@@ -167,7 +242,7 @@ The lane's figures are release 1.0's: setup +50.0 ps, hold +4.9 ps,
 own files, gives every worst slack of both levels, modes and corners
 within 1.3 ps of the sign-off runs.
 
-3.3 Open
+4.3 Open
 --------
 
 Two items of the plan are open and listed in signoff/pending, so the unit
@@ -181,10 +256,10 @@ takes 226 to 235 ps after three routed trunks, since each of its five
 stages takes 30 to 40 ps and the router lays it at the default width
 (runs/top_clock.rst).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of ``string_match_unit`` is commit 4c9e96a.
@@ -194,7 +269,7 @@ folder, to the same DEF, netlist and parasitics. Later commits change
 only the documents and the run records. The RTL is frozen at commit
 9c7509e.
 
-4.2 Hand-off set
+5.2 Hand-off set
 ----------------
 
 ``make handoff`` builds the set into ``build/handoff``:
@@ -216,7 +291,7 @@ File                                Content
 
 doc/integration.rst lists the files and how the set was checked.
 
-4.3 Signed off
+5.3 Signed off
 --------------
 
 Both levels have SIGNOFF PASS in the whole runs of the release build,
@@ -250,7 +325,7 @@ runs. The reset check, scan shift through all 72 chains, flat timing and
 the floorplan, utilization, SLVT and channel checks pass
 (runs/release.rst).
 
-4.4 Open
+5.4 Open
 --------
 
 One item of the plan is open. A lane's boundary registers and the top
@@ -270,7 +345,7 @@ vias' resistance, which the router's extraction leaves out. Sign-off and
 the hand-off read views written with it; the next top layout should read
 them too.
 
-5 Rebuilding
+6 Rebuilding
 ============
 
 Each release is rebuilt from its commit in a clean clone: ``git checkout
@@ -279,7 +354,10 @@ d7f8d93`` (release 1.2), ``137d6e8`` (release 1.1) or ``4c9e96a`` (release
 runs the sign-off command on the lane and then on the top, builds and
 times the hand-off set and runs the project's own checks at the main
 grade. For release 1.2, ``make signoff-1133`` then signs off the 1.133 GHz
-grade on the same build. It needs the sign-off command ``signoff``,
+grade on the same build. The release 1.3 candidate's layouts repeat byte
+for byte with the lane built at four threads (``make signoff THREADS=4``),
+as its runs were made; the top's flow is pinned to six threads in any
+case. It needs the sign-off command ``signoff``,
 OpenROAD-flow-scripts with the ASAP7 platform in ``$FLOW_HOME``, OpenROAD
 and OpenSTA, Verilator and Python 3; tools/README.rst lists the synthesis,
 layout, simulation and equivalence tools and their versions. ``make ci``

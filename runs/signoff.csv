@@ -3,18 +3,18 @@ match_lane,bench_beats_per_cycle,1
 match_lane,bench_collide_beats_per_cycle,1
 match_lane,bench_latency_cycles,10
 match_lane,bench_records_beats_per_cycle,1
-match_lane,cell_area_um2,2436.86
+match_lane,cell_area_um2,2283.58
 match_lane,core_area_um2,16239.8
 match_lane,die_area_um2,16800.8
 match_lane,excepted_endpoints,6
 match_lane,exceptions,3
-match_lane,hold_slack_ns,0.004921
+match_lane,hold_slack_ns,0.006061
 match_lane,period_ns,0.937
-match_lane,power_mw,30.2983
-match_lane,setup_slack_ns,0.050015
+match_lane,power_mw,30.0688
+match_lane,setup_slack_ns,0.049704
 match_lane,synth_cells,12291
 match_lane,timed_endpoints,13832
-match_lane,wire_length_um,248807
+match_lane,wire_length_um,246964
 match_lane_1133,bench_beats_per_cycle,1
 match_lane_1133,bench_collide_beats_per_cycle,1
 match_lane_1133,bench_latency_cycles,10
@@ -35,20 +35,20 @@ string_match_unit,bench_beats_per_cycle,1
 string_match_unit,bench_collide_beats_per_cycle,1
 string_match_unit,bench_latency_cycles,10
 string_match_unit,bench_records_beats_per_cycle,1
-string_match_unit,cell_area_um2,6875.77
+string_match_unit,cell_area_um2,6488.84
 string_match_unit,core_area_um2,215405
 string_match_unit,die_area_um2,218240
 string_match_unit,excepted_endpoints,564
 string_match_unit,exceptions,26
-string_match_unit,hold_slack_ns,0.006518
+string_match_unit,hold_slack_ns,0.009574
 string_match_unit,max_delays_ns,0.937
 string_match_unit,period_ns,0.937
-string_match_unit,power_mw,257.288
-string_match_unit,setup_slack_ns,0.050312
-string_match_unit,synth_cells,21915
+string_match_unit,power_mw,253.979
+string_match_unit,setup_slack_ns,0.043835
+string_match_unit,synth_cells,22821
 string_match_unit,throughput_gbps,273.212
 string_match_unit,timed_endpoints,55878
-string_match_unit,wire_length_um,599304
+string_match_unit,wire_length_um,591443
 string_match_unit_1133,bench_beats_per_cycle,1
 string_match_unit_1133,bench_collide_beats_per_cycle,1
 string_match_unit_1133,bench_latency_cycles,10

@@ -23,6 +23,44 @@ operations, result layouts, ordering rules) and [doc/plan.rst](doc/plan.rst)
 
 ## Status
 
+**Release 1.2 (commit d7f8d93) stays the released set.** A release 1.3
+candidate, which recovers three quarters of release 1.2's hold buffers
+(`doc/plan.rst` section 14), is on this branch (layouts lane run L18 and
+top run T40, flow at commit 798ba1f; `runs/hold_recovery.rst`,
+`runs/release_1_3.rst`). It does not yet replace release 1.2, because
+the lane misses the 1.133 GHz grade on one output path and the release-bar
+runs have not all been made:
+
+| Figure | Candidate, 0.937 ns | Candidate, 0.882 ns | Release 1.2 (0.937 / 0.882 ns) |
+|---|---|---|---|
+| Hold buffers, top plus eight lanes | 6,834 (top 4,338, lane 312 each) | same layout | 26,409 (9,169, 2,155 each) |
+| SLVT cells, top / lane | 412 (1.1%) / 6 (0.04%) | same layout | 2,589 (6.3%) / 15 (0.1%) |
+| Lane sign-off setup / hold | +49.7 / +6.1 ps, SIGNOFF PASS (29, record run) | -42.8 ps on `first_byte[4]` / +6.1 ps, SIGNOFF FAIL | +50.0 / +4.9 ps; +20.0 / +4.9 ps |
+| Top sign-off setup / hold, both modes | +43.8 / +9.6 ps, SIGNOFF PASS (31, record run) | +10.4 / +9.6 ps; FAIL on the lane's run only (`--only` of the figure checks) | +50.3 / +6.5 ps; +12.3 / +6.5 ps |
+| Flat setup / hold across the hierarchy | +40.2 / +6.2 ps | +10.3 / +6.2 ps | +27.8 / +5.5 ps; +1.6 / +5.5 ps |
+| Power, workload at TT | 254.0 mW (lane 30.1 mW) | 268.8 mW (lane 31.8 mW) | 257.3 mW; 272.2 mW |
+| Static drop, lane / top | 0.40% / 1.09% | 1.15% (top) | 0.40% / 1.10%; 0.42% / 1.16% |
+| Placed standard cells with taps; cell area, lane / top | 176,777; 2,284 / 6,489 um2 | same layout | 195,465; 2,437 / 6,876 um2 |
+| Lane utilization on its frozen outline | 52.7% | same | 53.6% |
+| Port registers against the mean, slow / typ / fast | 25.7 / 20.7 / 27.9 ps | same clock network | 20.7 / 16.5 / 26.3 ps |
+| Worst lane boundary pair (R8), slow / typ / fast | 27.5 / 36.4 / 50.9 ps (open) | same | 34.9 / 42.0 / 53.9 ps |
+| Root to a lane's clock pin (plan: 200 ps) | 230 to 239 ps (open) | same | 226 to 235 ps |
+
+The candidate's means: delay cells (`HB1xp67` to `HB4xp67`, RVT) freed
+for the hold repair alone under a 55 ps setup margin; the lane's hold
+repaired once, on the extraction after the detailed route; the lane's
+scan chains ordered along its built tree; the lane's input hold budgets
+derived from the boundary as built (`doc/budgets.rst` section 8); SLVT
+cells with slack to spare returned to LVT by the top's Vt stage. The
+top's 4,096 `load_data` cells remain: each bit needs about 55 ps at the
+fast corner against the specification's 0 ps minimum input delay, two
+delay cells. Open for the candidate: the lane's `first_byte` outputs at
+0.882 ns (the grade's lane budget leaves the lane 182 ps there, against
+367 ps at 0.937 ns, more than the 55 ps that the hold repair's setup
+margin keeps; the lane is built and repaired to the main grade's
+constraints), the release-bar runs (only the lane's at 0.937 ns passed, 30 checks), `make handoff-sta` on the candidate, and the census on run
+T40 (it ran on run T35).
+
 Release 1.2 is commit d7f8d93; release 1.1 is commit 137d6e8 and release
 1.0 commit 4c9e96a ([doc/release.rst](doc/release.rst) says what each
 holds and how to rebuild it). Release 1.2 signs off one layout at two
@@ -230,7 +268,8 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make handoff-sta`, `make handoff-faults` | the hand-off set timed on its own against the sign-off runs; six broken copies that it must catch |
 | `make top-gds` | the routed top with the lane GDS merged |
 | `make flat-timing`, `make clock-skew` | flat timing across the hierarchy, clock skew and insertion (by branch at the top) |
-| `make hold-census` | the top's hold cells by the ends they serve, clock insertion by group, common points of the worst boundary paths |
+| `make hold-census` | the hold cells of both levels by the ends they serve, the clock relation of launch and capture and whether they are needed; the top's clock insertion by group and the common points of its worst boundary paths |
+| `make lane-hold-budgets` | the lane's input hold budgets, flat timing against the lane alone at every grade, mode and corner, and the check that the budgets in `constraints/grades.toml` stay within the flat paths |
 | `make images` | the layout pictures of both levels and of the top's clock distribution in `doc/images` |
 | `make xcheck`, `make scan-lane`, `make scan-top` | four-state reset check, scan shift through every chain |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command, the hand-off set and its timing, and the scripts above (main grade) |
