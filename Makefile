@@ -85,12 +85,16 @@ LANE_STAMPS      := $(LANE_DIR)/stamps
 LANE_FLOORPLAN_HOOKS := flow/$(LANE)/macro_place.tcl flow/$(LANE)/regions.tcl flow/$(LANE)/pdn.tcl \
                         flow/$(LANE)/pins.tcl flow/common/scan_swap.tcl
 LANE_PLACE_HOOKS     := flow/common/scan_stitch.tcl
+# Setup is repaired at each other grade's functional constraints too
+LANE_GRADE_SDCS      := $(foreach grade,$(filter-out $(LANE_FLOW_GRADE),$(GRADES)),\
+                          constraints/$(LANE)$(call grade_suffix,$(grade)).func.sdc)
 LANE_CTS_HOOKS       := flow/common/sram_clock_detach.tcl flow/common/post_cts_repair.tcl \
-                        flow/common/scan_order.tcl
-LANE_GRT_HOOKS       := flow/common/post_grt_repair.tcl
+                        flow/common/scan_order.tcl flow/common/grade_repair.tcl $(LANE_GRADE_SDCS)
+LANE_GRT_HOOKS       := flow/common/post_grt_repair.tcl flow/common/grade_repair.tcl $(LANE_GRADE_SDCS)
 LANE_ROUTE_HOOKS     := flow/common/post_route_repair.tcl flow/common/hold_repair.tcl tools/pnr_hooks.tcl
 
-lane_flow         = $(call pnr_flow,$(LANE_CONFIG),$(LANE_DIR),SDC_FILE=$(abspath $(LANE_SDC)) $(1))
+lane_flow         = $(call pnr_flow,$(LANE_CONFIG),$(LANE_DIR),SDC_FILE=$(abspath $(LANE_SDC)) \
+                      LANE_GRADE_SDCS="$(abspath $(LANE_GRADE_SDCS))" $(1))
 
 lane: lane-place
 

@@ -123,8 +123,11 @@ unset_case_analysis [get_ports scan_en]
 # Setup repair
 # ----------------------------------------------------------------------------
 # Hold is repaired once, on the extracted routes (post_route_repair.tcl).
+# The other grades' port budgets are repaired to as well (grade_repair.tcl).
 estimate_parasitics -placement
 repair_timing_helper -setup
+source [file join [file dirname [file normalize [info script]]] grade_repair.tcl]
+repair_setup_other_grades $::env(LANE_SDC_FILE) $::env(LANE_GRADE_SDCS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

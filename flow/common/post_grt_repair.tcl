@@ -24,9 +24,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Timing repair
 # ----------------------------------------------------------------------------
 # Setup alone: the global routes read hold several ps short of the
-# extraction, so hold is repaired after the detailed route.
+# extraction, so hold is repaired after the detailed route. The other
+# grades' port budgets are repaired to as well (grade_repair.tcl).
 estimate_parasitics -global_routing
 repair_timing_helper -setup
+source [file join [file dirname [file normalize [info script]]] grade_repair.tcl]
+repair_setup_other_grades $::env(LANE_SDC_FILE) $::env(LANE_GRADE_SDCS)
 
 global_route -start_incremental
 detailed_placement
