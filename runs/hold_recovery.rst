@@ -220,3 +220,53 @@ gives less than the lane's own check (H1), so each lane pads its 136 bits
 itself. Runs T32 (stopped once the hold budgets had to follow the new
 margin) and the lane's sign-off at runs L14 to L16 were not run to the
 end.
+
+7 The faster grade's lane outputs and the top on the new lane
+==============================================================
+
+Logs of these runs are in /var/cache/smu-logs/s7 of the machine that made
+them. The lane and top flows were first repeated on that machine from an
+empty build folder at commit 6d1ce41: the routed DEF files equal runs L18
+and T40 byte for byte.
+
+Run L20 (commit 1e39efa) repairs the lane's setup after the tree and on
+the global routes at the faster grade's functional constraints too
+(flow/common/grade_repair.tcl): worst setup at 0.882 ns went from -65.9 to
++32.5 ps after the tree and stayed at +14.8 ps on the global routes. It
+holds 281 hold cells (312 on run L18), 6 SLVT cells and 52.9%
+utilization; cell area 2,269.9 um2. Sign-off of the lane, whole runs in a
+clean clone with 7 threads each (not ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS match_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF FAIL match_lane_1133 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+         fail cell_area_um2: 2269.9, recorded as 2436.9 (within 48.7)
+         fail setup_slack_ns: 0.039378, recorded as 0.019958 (within 0.0176)
+
+At 0.937 ns: setup +51.1 ps, hold +6.4 ps, 30.05 mW. At 0.882 ns: setup
++39.4 ps, hold +6.4 ps, 31.8 mW. The 1133 record check compares with
+release 1.2's recorded figures, which this layout improves on; it needs a
+``--record`` run of the new layout, which was not made.
+
+Run T41 is the top built from synthesis on run L20's views with the
+committed flow (commit 1e39efa): 4,111 hold cells, the Vt stage returned
+2,596 SLVT cells to LVT and swapped none, setup at 0.882 ns +2.9 ps on the
+flow's extraction with one end below the stage's 12 ps aim. Flat timing
+(``make flat-timing``): at 0.937 ns FLAT PASS, setup +22.5 ps, hold
++1.7 ps; at 0.882 ns FLAT FAIL, setup -5.5 ps on ``result_ready`` into
+``u_results.slice_read_sel_q[0][0]`` (a chain of nine SLVT ``BUFx12f``
+cells across the die, captured 72 ps ahead of the mean arrival), hold
++1.7 ps. The Vt stage cannot mend it, since its cells are SLVT already.
+
+Run T42 added the same setup repair at the faster grade to the top's
+global-route stage: it raised the top's worst setup there from +4.6 to
++6.6 ps only (the repair aims 15 ps clear, ``SETUP_SLACK_MARGIN``), and
+the layout moved: flat timing at 0.882 ns read setup -3.3 ps on the same
+path and hold -5.0 ps at the fast corner on the reset path
+``u_core_reset.u_sync.stage2_q`` to ``u_results.hold_issue`` (launched
+75 ps ahead of the capture; the flow's extraction read it +6.0 ps). The
+change was not committed. The top on the new lane therefore stays open:
+the input path from ``result_ready`` needs its capture register moved or
+clocked later, and the reset path into the result strip needs hold margin
+against the hand-off parasitics that the flow's extraction does not give.

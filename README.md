@@ -27,9 +27,14 @@ operations, result layouts, ordering rules) and [doc/plan.rst](doc/plan.rst)
 candidate, which recovers three quarters of release 1.2's hold buffers
 (`doc/plan.rst` section 14), is on this branch (layouts lane run L18 and
 top run T40, flow at commit 798ba1f; `runs/hold_recovery.rst`,
-`runs/release_1_3.rst`). It does not yet replace release 1.2, because
-the lane misses the 1.133 GHz grade on one output path and the release-bar
-runs have not all been made:
+`runs/release_1_3.rst`). It does not yet replace release 1.2. From commit 1e39efa the lane is
+also repaired at the 1.133 GHz grade's constraints (run L20: lane
+sign-off passes at 0.937 ns, 30 checks, and meets every check at 0.882 ns
+but the record, which still holds release 1.2's figures: setup +51.1 and
++39.4 ps, hold +6.4 ps, 281 hold cells a lane), but the top built on that
+lane (run T41) misses flat timing at 0.882 ns by 5.5 ps on
+`result_ready` (`runs/hold_recovery.rst` section 7). The table gives
+runs L18 and T40, which the flow before commit 1e39efa builds:
 
 | Figure | Candidate, 0.937 ns | Candidate, 0.882 ns | Release 1.2 (0.937 / 0.882 ns) |
 |---|---|---|---|
@@ -54,11 +59,10 @@ derived from the boundary as built (`doc/budgets.rst` section 8); SLVT
 cells with slack to spare returned to LVT by the top's Vt stage. The
 top's 4,096 `load_data` cells remain: each bit needs about 55 ps at the
 fast corner against the specification's 0 ps minimum input delay, two
-delay cells. Open for the candidate: the lane's `first_byte` outputs at
-0.882 ns (the grade's lane budget leaves the lane 182 ps there, against
-367 ps at 0.937 ns, more than the 55 ps that the hold repair's setup
-margin keeps; the lane is built and repaired to the main grade's
-constraints), the release-bar runs (only the lane's at 0.937 ns passed, 30 checks), `make handoff-sta` on the candidate, and the census on run
+delay cells. Open for the candidate: the top on run L20's lane (run T41,
+flat setup -5.5 ps at 0.882 ns on `result_ready`; a setup repair at that
+grade on the top's global routes, run T42, did not mend it and moved a
+reset path's flat hold to -5.0 ps), the release-bar runs (only the lane's at 0.937 ns passed, 30 checks), `make handoff-sta` on the candidate, and the census on run
 T40 (it ran on run T35).
 
 Release 1.2 is commit d7f8d93; release 1.1 is commit 137d6e8 and release
