@@ -82,3 +82,9 @@ and release 1.2's lane met it at +20.0 ps.
 
 The figures of the two main-grade runs are in runs/signoff.csv; the 1133
 grade's rows stay those of release 1.2 until that grade passes.
+
+From commit 1e39efa the lane is repaired at the faster grade's
+constraints too (run L20), which mends ``first_byte[4]``; the top built on
+that lane (run T41) misses flat timing at 0.882 ns by 5.5 ps, so the
+candidate's layouts above are no longer what the committed flow builds
+(runs/hold_recovery.rst section 7).
