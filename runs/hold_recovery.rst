@@ -246,8 +246,10 @@ clean clone with 7 threads each (not ``--record``):
 
 At 0.937 ns: setup +51.1 ps, hold +6.4 ps, 30.05 mW. At 0.882 ns: setup
 +39.4 ps, hold +6.4 ps, 31.8 mW. The 1133 record check compares with
-release 1.2's recorded figures, which this layout improves on; it needs a
-``--record`` run of the new layout, which was not made.
+release 1.2's recorded figures, which this layout improves on. The
+``--record`` runs of run L20 then passed at both grades (SIGNOFF PASS
+match_lane and match_lane_1133, 29 checks each, record not applicable),
+and their rows replace the lane's in runs/signoff.csv.
 
 Run T41 is the top built from synthesis on run L20's views with the
 committed flow (commit 1e39efa): 4,111 hold cells, the Vt stage returned

@@ -29,9 +29,9 @@ candidate, which recovers three quarters of release 1.2's hold buffers
 top run T40, flow at commit 798ba1f; `runs/hold_recovery.rst`,
 `runs/release_1_3.rst`). It does not yet replace release 1.2. From commit 1e39efa the lane is
 also repaired at the 1.133 GHz grade's constraints (run L20: lane
-sign-off passes at 0.937 ns, 30 checks, and meets every check at 0.882 ns
-but the record, which still holds release 1.2's figures: setup +51.1 and
-+39.4 ps, hold +6.4 ps, 281 hold cells a lane), but the top built on that
+SIGNOFF PASS at both grades in `--record` runs, 29 checks each, setup
++51.1 and +39.4 ps, hold +6.4 ps, 281 hold cells a lane; its rows in
+`runs/signoff.csv` are from commit 3cdc550), but the top built on that
 lane (run T41) misses flat timing at 0.882 ns by 5.5 ps on
 `result_ready` (`runs/hold_recovery.rst` section 7). The table gives
 runs L18 and T40, which the flow before commit 1e39efa builds:
