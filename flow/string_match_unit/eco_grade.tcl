@@ -8,7 +8,8 @@
 # such path is left or no cell on them can be swapped. A Vt twin has the
 # same footprint and pins, so no wire changes. Registers, clock gates, the
 # clock network and the hold repair's cells are left alone. The routed
-# database (STAGE_ODB) is kept, and the result goes to ECO_ODB.
+# database (STAGE_ODB) is kept, and the result goes to ECO_ODB. Timing
+# reads the hand-off parasitics of the routed database (ECO_SPEF).
 
 set started      [clock seconds]
 set lib_dir      $::env(PLATFORM_DIR)/lib/NLDM
@@ -30,9 +31,12 @@ dict for {corner process} $corners {
   read_liberty -corner $corner $::env(LANE_VIEW_DIR)/match_lane_$corner.lib
 }
 
+# The hand-off parasitics of the routed top (ECO_SPEF): the router's own
+# extraction leaves the vias at zero ohms and read the strip's clock risers
+# 10 to 15 ps early. A Vt twin keeps every wire, so they hold after the
+# swaps too.
 read_db $::env(STAGE_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $::env(ECO_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)

@@ -14,9 +14,10 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $::env(LANE_VIEW_DIR)/match_lane_fast.lib
 
+# The Vt stage keeps every wire, so the hand-off parasitics of its input
+# hold
 read_db $::env(ECO_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $::env(ECO_SPEF)
 
 set worst        {}
 foreach sdc $::env(HOLD_SDCS) {

@@ -54,6 +54,22 @@ TOP_ECO_ROUNDS   := 6
 TOP_RECOVER_SLACK := 40
 TOP_RECOVER_FLOOR := 25
 
+# The timing ECO on the hand-off parasitics (eco_timing.tcl): a register
+# whose data input reads below TOP_SKEW_AIM at the slow corner gets one
+# clock buffer, where what it launches keeps TOP_SKEW_SLOW more and its
+# input TOP_SKEW_FAST more hold than the aim (the cell gives about 23 ps at
+# the slow corner and 14 at the fast one); an input below TOP_HOLD_AIM of
+# hold at the fast corner gets the first cell of TOP_HOLD_CELLS whose setup
+# need its slack under the faster grade meets: the delay cell or a small
+# buffer, each needing 1.05 times the setup that it took at the slow corner
+# in the trials of this stage on run T43 (33 and 30 ps).
+TOP_SKEW_AIM     := 8
+TOP_SKEW_CELL    := BUFx4_ASAP7_75t_L
+TOP_SKEW_SLOW    := 30
+TOP_SKEW_FAST    := 20
+TOP_HOLD_AIM     := 5
+TOP_HOLD_CELLS   := HB1xp67_ASAP7_75t_R 40 BUFx2_ASAP7_75t_R 32
+
 top_flow          = $(call pnr_flow,$(TOP_CONFIG),$(TOP_DIR),SDC_FILE=$(abspath $(TOP_SDC)) \
                       TOP_BUILD_DIR=$(abspath $(TOP_DIR)) LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) \
                       NUM_CORES=$(TOP_THREADS) $(1))
@@ -158,6 +174,20 @@ $(TOP_STAMPS)/route.sum: $(TOP_CONFIG) $(TOP_ROUTE_HOOKS) FORCE
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route.sdc)
 
+# Hand-off parasitics of a routed stage: its DEF, extracted by OpenROAD with
+# the vias' resistance, as the hand-off and sign-off read the top
+.PRECIOUS: $(TOP_RESULTS)/%.hs.def $(TOP_RESULTS)/%.hs.spef
+$(TOP_RESULTS)/%.hs.def: $(TOP_RESULTS)/%.odb flow/common/write_def.tcl
+	STAGE_ODB=$(abspath $<) DEF_OUT=$(abspath $@) \
+	  $(call pnr_script_threads,flow/common/write_def.tcl,$(TOP_THREADS)) > $@.log 2>&1 \
+	  || (tail -20 $@.log; exit 1)
+
+$(TOP_RESULTS)/%.hs.spef: $(TOP_RESULTS)/%.hs.def flow/common/write_handoff_spef.tcl
+	STAGE_DEF=$(abspath $<) MACRO_LEFS=$(abspath $(LANE_VIEWS)/match_lane.lef) \
+	SPEF_OUT=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	  openroad -no_splash -no_init -threads 4 -exit flow/common/write_handoff_spef.tcl > $@.log 2>&1 \
+	  || (tail -20 $@.log; exit 1)
+
 # The faster grade's Vt swaps on a copy of the routed top; a new margin
 # redoes this stage alone
 $(TOP_STAMPS)/eco.sum: $(TOP_ECO_INPUTS) FORCE
@@ -166,8 +196,10 @@ $(TOP_STAMPS)/eco.sum: $(TOP_ECO_INPUTS) FORCE
 	  echo "recover $(TOP_RECOVER_SLACK) floor $(TOP_RECOVER_FLOOR)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_RESULTS)/5_4_eco_grade.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sum
+$(TOP_RESULTS)/5_4_eco_grade.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_3_fillcell.hs.spef \
+                                  $(TOP_STAMPS)/eco.sum
 	STAGE_ODB=$(abspath $<) ECO_ODB=$(abspath $@) ECO_SDC=$(abspath $(TOP_ECO_SDC)) \
+	ECO_SPEF=$(abspath $(TOP_RESULTS)/5_3_fillcell.hs.spef) \
 	LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
 	ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 	ECO_RECOVER_SLACK=$(TOP_RECOVER_SLACK) ECO_RECOVER_FLOOR=$(TOP_RECOVER_FLOOR) \
@@ -176,14 +208,64 @@ $(TOP_RESULTS)/5_4_eco_grade.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/
 	  || (tail -20 $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log; exit 1)
 	@grep -E 'FLW-099[0-2]|FLW-099[589]' $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_grade.log
 	ECO_ODB=$(abspath $@) HOLD_SDCS="$(abspath $(TOP_SDC) $(TOP_ECO_SDC))" \
+	ECO_SPEF=$(abspath $(TOP_RESULTS)/5_3_fillcell.hs.spef) \
 	LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
 	  $(call pnr_script_threads,flow/$(TOP)/eco_hold.tcl,$(TOP_THREADS)) \
 	  > $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_hold.log 2>&1 \
 	  || (tail -20 $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_hold.log; rm -f $@; exit 1)
 	@grep -E 'FLW-0989' $(TOP_DIR)/logs/asap7/$(TOP)/base/5_4_eco_hold.log
 
-# The stock finish reads the routed database under this name
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco_grade.odb
+# Last setup and hold fixes on the hand-off parasitics of the Vt stage's
+# result (eco_timing.tcl): a later clock for a register that misses setup
+# under either grade, a delay cell where hold falls below the aim; both
+# modes of both grades, one corner a session.
+TOP_ECO_SDCS     := $(foreach grade,$(GRADES),$(foreach mode,func shift,\
+                      constraints/$(TOP)$(call grade_suffix,$(grade)).$(mode).sdc))
+TOP_ECO_DIR      := $(TOP_DIR)/eco
+eco_timing_env    = ECO_SDCS="$(abspath $(TOP_ECO_SDCS))" LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) \
+                    PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) ECO_SKEW_AIM=$(TOP_SKEW_AIM) \
+                    ECO_SKEW_CELL=$(TOP_SKEW_CELL) ECO_SKEW_SLOW=$(TOP_SKEW_SLOW) ECO_SKEW_FAST=$(TOP_SKEW_FAST) \
+                    ECO_HOLD_AIM=$(TOP_HOLD_AIM) ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" \
+                    ECO_FAST_SURVEY=$(abspath $(TOP_ECO_DIR))/survey_fast.tcl \
+                    ECO_SLOW_SURVEY=$(abspath $(TOP_ECO_DIR))/survey_slow.tcl \
+                    $(foreach var,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
+                      $(var)=$(shell sed -n 's/^export $(var) *= *//p' $(TOP_CONFIG)))
+
+$(TOP_STAMPS)/eco_timing.sum: flow/$(TOP)/eco_timing.tcl $(TOP_ECO_SDCS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "skew $(TOP_SKEW_AIM) $(TOP_SKEW_CELL) $(TOP_SKEW_SLOW) $(TOP_SKEW_FAST)"; \
+	  echo "hold $(TOP_HOLD_AIM) $(TOP_HOLD_CELLS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_RESULTS)/5_5_eco_timing.odb: $(TOP_RESULTS)/5_4_eco_grade.odb $(TOP_RESULTS)/5_4_eco_grade.hs.spef \
+                                   $(TOP_STAMPS)/eco_timing.sum
+	@mkdir -p $(TOP_ECO_DIR)
+	$(eco_timing_env) ECO_STEP=survey REPORT_CORNER=fast STAGE_ODB=$(abspath $<) \
+	ECO_SPEF=$(abspath $(TOP_RESULTS)/5_4_eco_grade.hs.spef) ECO_SURVEY=$(abspath $(TOP_ECO_DIR))/survey_fast.tcl \
+	  $(call pnr_script_threads,flow/$(TOP)/eco_timing.tcl,$(TOP_THREADS)) > $(TOP_ECO_DIR)/survey_fast.log 2>&1 \
+	  || (tail -20 $(TOP_ECO_DIR)/survey_fast.log; exit 1)
+	$(eco_timing_env) ECO_STEP=survey REPORT_CORNER=slow STAGE_ODB=$(abspath $<) \
+	ECO_SPEF=$(abspath $(TOP_RESULTS)/5_4_eco_grade.hs.spef) ECO_SURVEY=$(abspath $(TOP_ECO_DIR))/survey_slow.tcl \
+	  $(call pnr_script_threads,flow/$(TOP)/eco_timing.tcl,$(TOP_THREADS)) > $(TOP_ECO_DIR)/survey_slow.log 2>&1 \
+	  || (tail -20 $(TOP_ECO_DIR)/survey_slow.log; exit 1)
+	$(eco_timing_env) ECO_STEP=edit REPORT_CORNER=slow STAGE_ODB=$(abspath $<) ECO_ODB=$(abspath $@) \
+	  $(call pnr_script_threads,flow/$(TOP)/eco_timing.tcl,$(TOP_THREADS)) \
+	  > $(TOP_DIR)/logs/asap7/$(TOP)/base/5_5_eco_timing.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/logs/asap7/$(TOP)/base/5_5_eco_timing.log; exit 1)
+	@grep -hE 'FLW-098[0-4]|FLW-0987' $(TOP_ECO_DIR)/survey_*.log $(TOP_DIR)/logs/asap7/$(TOP)/base/5_5_eco_timing.log
+
+# The stock finish reads the routed database under this name, once the
+# hand-off parasitics show hold met at the fast corner in every mode
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_eco_timing.odb $(TOP_RESULTS)/5_5_eco_timing.hs.spef
+	$(eco_timing_env) ECO_STEP=check REPORT_CORNER=slow STAGE_ODB=$(abspath $<) \
+	ECO_SPEF=$(abspath $(TOP_RESULTS)/5_5_eco_timing.hs.spef) \
+	  $(call pnr_script_threads,flow/$(TOP)/eco_timing.tcl,$(TOP_THREADS)) > $(TOP_ECO_DIR)/check_slow.log 2>&1 \
+	  || (tail -20 $(TOP_ECO_DIR)/check_slow.log; exit 1)
+	$(eco_timing_env) ECO_STEP=check REPORT_CORNER=fast STAGE_ODB=$(abspath $<) \
+	ECO_SPEF=$(abspath $(TOP_RESULTS)/5_5_eco_timing.hs.spef) \
+	  $(call pnr_script_threads,flow/$(TOP)/eco_timing.tcl,$(TOP_THREADS)) > $(TOP_ECO_DIR)/check_fast.log 2>&1 \
+	  || (tail -20 $(TOP_ECO_DIR)/check_fast.log; exit 1)
+	@grep -h 'FLW-0985' $(TOP_ECO_DIR)/check_slow.log $(TOP_ECO_DIR)/check_fast.log
 	cp $< $@
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/lane_gds.sum
