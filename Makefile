@@ -722,7 +722,8 @@ HOLD_BUDGET_LANE      = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
                         LANE_NETLIST=$(abspath $(HANDOFF_LANE))/$(LANE).v \
                         LANE_SPEF=$(abspath $(HANDOFF_LANE))/$(LANE).spef
 
-lane-hold-budgets:
+# The lane side reads the hand-off set's lane netlist and parasitics
+lane-hold-budgets: handoff
 	@mkdir -p $(HOLD_BUDGET_DIR)
 	@running=0; \
 	for side in flat lane; do \
