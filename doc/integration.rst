@@ -110,12 +110,12 @@ new figures. Release 1.2 keeps release 1.1's clock network, so its
 latency is release 1.1's, in both grades: the insertion does not depend on
 the period. Release 1.3 keeps the same distribution, with the centre
 branch aimed 8 ps late at the slow corner and a new lane tree; its
-``core_clk`` insertion is within 15 ps of release 1.2's, and its
-``ring_clk`` tree, built anew, about 22 ps later at the slow corner. The
+``core_clk`` insertion is within 8 ps of release 1.2's, and its
+``ring_clk`` tree, built anew, about 14 ps later at the slow corner. The
 table below gives the insertion delay from the pin to the registers,
 midway between the early and late arrivals, from ``make clock-skew`` with
 the hand-off parasitics (release 1.0 on run T17, release 1.1 on run T23,
-release 1.2 on run T26, release 1.3 on runs L18 and T40).
+release 1.2 on run T26, release 1.3 on runs L20 and T43).
 
 ==============  =====================  =======  ==========  ==========  ==========
 Clock           Sinks                  Release  Slow (ps)   Typ. (ps)   Fast (ps)
@@ -123,15 +123,15 @@ Clock           Sinks                  Release  Slow (ps)   Typ. (ps)   Fast (ps
 ``core_clk``    top registers, mean    1.0      856.6       646.4       524.6
 ``core_clk``    top registers, mean    1.1      489.0       376.7       311.9
 ``core_clk``    top registers, mean    1.2      489.0       376.7       311.9
-``core_clk``    top registers, mean    1.3      503.3       388.4       322.0
+``core_clk``    top registers, mean    1.3      496.2       382.0       316.0
 ``core_clk``    lane registers, mean   1.0      845.6       638.0       518.3
 ``core_clk``    lane registers, mean   1.1      494.9       383.1       319.4
 ``core_clk``    lane registers, mean   1.2      494.9       383.1       319.4
-``core_clk``    lane registers, mean   1.3      503.2       390.4       326.0
+``core_clk``    lane registers, mean   1.3      495.7       383.9       320.1
 ``ring_clk``    registers, mean        1.0      350.3       264.0       213.7
 ``ring_clk``    registers, mean        1.1      277.7       214.7       177.7
 ``ring_clk``    registers, mean        1.2      277.7       214.7       177.7
-``ring_clk``    registers, mean        1.3      299.8       227.9       186.1
+``ring_clk``    registers, mean        1.3      291.7       224.0       184.4
 ==============  =====================  =======  ==========  ==========  ==========
 
 The hand-off timing views (``string_match_unit_CORNER.lib``) carry the
@@ -139,9 +139,10 @@ insertion at the ``core_clk`` pin as its clock-tree arcs. The port budgets
 of the constraints count from the mean arrival at the top's own registers,
 so the core's registers that face the unit's ports should be clocked in
 line with that mean. On runs T23 and T26 the registers on port paths stand
-within 26.3 ps of it at every corner (14.6 ps on run T17), and on run T40
-within 25.7, 20.7 and 27.9 ps at the slow, typical and fast corners,
-against the limit of 30 ps.
+within 26.3 ps of it at every corner (14.6 ps on run T17), and on run T43
+within 29.1, 25.6 and 24.8 ps at the slow, typical and fast corners,
+against the limit of 30 ps (25.7, 20.7 and 27.9 ps on the earlier
+candidate, run T40).
 
 5 Budgets at the ports
 ======================

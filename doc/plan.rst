@@ -596,3 +596,29 @@ An input port whose net feeds a single buffer that a repair placed, in
 place of the port buffer, keeps that buffer out of the later repairs: the
 setup repair after the tree had otherwise rebuilt it with its load into one
 gate on the port, which leaves the port without a buffer.
+
+14.7 Setup of the lane at both grades
+-------------------------------------
+
+The lane is laid out to the main grade's constraints. Its outputs whose
+budget the faster grade shortens most (``first_byte``) then missed
+0.882 ns by 42.8 ps, so the lane's setup is repaired after the tree and on
+the global routes under the faster grade's functional constraints too
+(``flow/common/grade_repair.tcl``).
+
+14.8 The top's last fixes on the hand-off parasitics
+-----------------------------------------------------
+
+The router's own extraction leaves the vias at zero ohms, and reads the
+long clock risers from the south band to the strip 10 to 15 ps early, so
+the routed branch balance and the routed repair aim the strip's registers
+early. The routed top's Vt stage therefore reads OpenROAD's extraction of
+the routed DEF (the hand-off parasitics), and a scripted stage after it
+(``flow/string_match_unit/eco_timing.tcl``), timing each corner alone under
+both modes of both grades, gives a register whose data input misses 8 ps
+of setup one clock buffer ahead of its clock pin, where what it launches
+keeps 38 ps and its input 25 ps of hold, and gives each input below 5 ps
+of hold at the fast corner a delay cell, or a small buffer where the setup
+slack at 0.882 ns allows no more. The changed nets are routed again with
+every other cell held, and the stage ends with a check of both grades on
+new hand-off parasitics.

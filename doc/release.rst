@@ -29,10 +29,12 @@ Release  Commit    Layouts        Change
 =======================
 
 Release 1.3 is not yet released, and release 1.2 stays the released set.
-The candidate's flow is at commit 798ba1f and its layouts are lane run L18
-and top run T40 (runs/hold_recovery.rst). It removes three quarters of
-release 1.2's hold buffers (doc/plan.rst section 14) with the RTL, bench,
-pins, outlines and clock distribution of release 1.2.
+The candidate's flow is at commit d4a4fab and its layouts are lane run L20
+and top run T43 (runs/hold_recovery.rst sections 7 and 8). It removes
+three quarters of release 1.2's hold buffers (doc/plan.rst section 14)
+with the RTL, bench, pins, outlines and clock distribution of release 1.2.
+The earlier candidate, runs L18 and T40 (flow at commit 798ba1f), missed
+the faster grade in the lane.
 
 2.1 What changed
 ----------------
@@ -58,47 +60,50 @@ Vt stage corners                   the slow corner alone, as sign-off picks the 
                                    reference; hold at the fast corner checked after it
 Census                             ``make hold-census`` counts both levels by end class, clock
                                    relation and need (runs/hold_census.rst)
+Lane setup at both grades          the lane's setup repaired after the tree and on the global
+                                   routes at the faster grade's constraints too
+                                   (``flow/common/grade_repair.tcl``)
+Top's last fixes                   the Vt stage and a new timing ECO stage
+                                   (``flow/string_match_unit/eco_timing.tcl``) read the hand-off
+                                   parasitics: a clock buffer for a register that misses setup,
+                                   a hold cell at inputs below 5 ps, routed with the rest held
 =================================  ==============================================================
 
 2.2 Sign-off so far
 -------------------
 
-The whole sign-off runs of the candidate were made in a clean clone
-(runs/release_1_3.rst) with ``--record``, which writes the figures that a
-later run's record check compares with:
+On the working build of runs L20 and T43, one run at a time
+(runs/release_1_3.rst):
 
 .. code-block:: text
 
-   SIGNOFF PASS match_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-   SIGNOFF PASS string_match_unit: 31 passed; not applicable: frozen, antenna, record
-   SIGNOFF FAIL match_lane_1133 (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, record
-   SIGNOFF FAIL string_match_unit_1133 (not signed off): 18 passed; failed: levels (the lane's 1133 run)
    SIGNOFF PASS match_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels   (--release)
+   SIGNOFF PASS match_lane_1133: 30 passed; not applicable: frozen, antenna, rebuilt, levels   (--release)
+   SIGNOFF PASS string_match_unit: 31 passed; not applicable: frozen, antenna, record   (--record)
+   SIGNOFF PASS string_match_unit_1133: 31 passed; not applicable: frozen, antenna, record   (--record)
 
-At 0.937 ns the lane reads setup +49.7 ps and hold +6.1 ps, 30.1 mW and a
-static drop of 0.40%; the top setup +43.8 ps and hold +9.6 ps in both
-modes, 254.0 mW for the unit and 1.09%. Flat timing across the hierarchy
-reads setup +40.2 ps and +10.3 ps at the two grades, hold +6.2 ps.
+The top's ``--release`` runs at both grades had not ended at this commit.
 
-The top's run at 0.882 ns was limited to the checks that give recorded
-figures (``--only``); every one of them passed (setup +10.4 ps, hold
-+9.6 ps, 268.8 mW, static drop 1.15%) but the levels check, which fails
-because the lane's run of the grade failed. The top's ``--release`` runs
-and the grade's lane and top ``--release`` runs were not made.
+At 0.937 ns the lane reads setup +51.1 ps and hold +6.4 ps, 30.05 mW and a
+static drop of 0.47%; the top setup +38.4 ps and hold +8.2 ps in both
+modes, 254.0 mW for the unit and 1.09%. At 0.882 ns the lane reads setup
++39.4 ps and the top +10.4 ps, hold as at 0.937 ns, 268.8 mW and 1.15%.
+Flat timing across the hierarchy reads setup +37.7 ps and +9.7 ps at the
+two grades, hold +6.9 ps; the hand-off set, timed on its own, lies within
+0.3 ps of the sign-off runs at both grades.
 
 2.3 Open
 --------
 
-The lane misses setup at 0.882 ns on its ``first_byte`` outputs
-(-42.8 ps, sign-off of ``match_lane_1133``): the grade's lane budget there
-(700 ps) leaves the lane 182 ps against 367 ps at 0.937 ns, and the lane
-is built and repaired to the main grade's constraints. The release-bar
-runs (``--release``) are not all made. The two items of the plan left open
-by release 1.1 stay open in both grades: a lane's boundary registers and the top registers facing them
-should be clocked within 10 ps (design review R8; 27.5, 36.4 and 50.9 ps
-at the slow, typical and fast corners, against 34.9, 42.0 and 53.9 ps on
-release 1.2), and the trunk should reach the lane pins within 200 ps (230
-to 239 ps, 226 to 235 ps on release 1.2).
+``make lane-hold-budgets`` fails on run T43: the ``carry_in`` budget of
+88 ps is 9 ps above what the flat paths leave after the top's 12 ps
+margin, though those paths hold +55.1 ps flat. The candidate has not been
+signed off from a clean clone. The two items of the plan left open by
+release 1.1 stay open in both grades: a lane's boundary registers and the
+top registers facing them should be clocked within 10 ps (design review
+R8; 22.5, 33.3 and 47.1 ps at the slow, typical and fast corners, against
+34.9, 42.0 and 53.9 ps on release 1.2), and the trunk should reach the
+lane pins within 200 ps (226 to 232 ps, 226 to 235 ps on release 1.2).
 
 3 Release 1.2
 =============
@@ -354,10 +359,9 @@ d7f8d93`` (release 1.2), ``137d6e8`` (release 1.1) or ``4c9e96a`` (release
 runs the sign-off command on the lane and then on the top, builds and
 times the hand-off set and runs the project's own checks at the main
 grade. For release 1.2, ``make signoff-1133`` then signs off the 1.133 GHz
-grade on the same build. The release 1.3 candidate's layouts repeat byte
-for byte with the lane built at four threads (``make signoff THREADS=4``),
-as its runs were made; the top's flow is pinned to six threads in any
-case. It needs the sign-off command ``signoff``,
+grade on the same build. The release 1.3 candidate's lane repeated byte
+for byte at four and at eight threads (``make signoff THREADS=4``); the
+top's flow is pinned to six threads in any case. It needs the sign-off command ``signoff``,
 OpenROAD-flow-scripts with the ASAP7 platform in ``$FLOW_HOME``, OpenROAD
 and OpenSTA, Verilator and Python 3; tools/README.rst lists the synthesis,
 layout, simulation and equivalence tools and their versions. ``make ci``

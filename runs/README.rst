@@ -133,8 +133,8 @@ Release 1.3's runs (hold-buffer recovery) are recorded in
 hold_recovery.rst. They are listed below with the hold cells of one lane or
 of the top, the SLVT cells (``scripts/check_vt_share.py`` or the routed
 netlist) and, for the kept layouts, the utilization of the sign-off
-placement check. The layout of release 1.3 is lane run L18 (repeated by
-L19) and top run T40.
+placement check. The layouts of release 1.3 are lane run L20 and top run
+T43; runs L18 (repeated by L19) and T40 were the candidate before them.
 
 =====  =====  ==================================================  =====  =====  ===========
 Run    Level  Change                                              Hold   SLVT   Utilization
@@ -151,6 +151,7 @@ L14    lane   routed margin 10 ps                                 220    8      
 L16    lane   budgets of run T29                                  228    9      n/k
 L17    lane   budgets, least over the tops                        243    9      n/k
 L18    lane   budgets with the top's 12 ps margin                 312    6      52.7%
+L20    lane   setup repair at the faster grade too                281    6      52.6%
 T26    top    release 1.2                                         9,169  2,589  65.7%
 T27a   top    delay cells in every repair                         4,131  2,852  n/k
 T27b   top    over lane L10d                                      4,367  n/k    n/k
@@ -166,12 +167,17 @@ T37    top    a repair's lone port buffer kept                    4,343  n/k    
 T38    top    Vt stage aims 30 ps, not kept                       4,343  n/k    n/k
 T39    top    Vt stage aims 45 ps, not kept                       4,343  n/k    n/k
 T40    top    Vt stage on the slow corner alone                   4,338  412    see below
+T41    top    over lane L20                                       4,379  n/k    n/k
+T42    top    setup repair at 0.882 ns on the routes, not kept    n/k    n/k    n/k
+T43    top    Vt stage and timing ECO on the hand-off parasitics  4,384  278    see below
 =====  =====  ==================================================  =====  =====  ===========
 
 The unit holds 6,834 hold cells on runs L18 and T40 (4,338 and 8 x 312)
 against 26,409 on runs L7 and T26, and 460 SLVT cells (412 and 8 x 6)
 against 2,709 (2,589 and 8 x 15): 1.1% of the top's cells and 0.04% of
-the lane's (6.3% and 0.1% on release 1.2).
+the lane's (6.3% and 0.1% on release 1.2). Runs L20 and T43 hold 6,632
+hold cells (4,384 and 8 x 281) and 326 SLVT cells (278 and 8 x 6): 0.8% of
+the top's cells and 0.04% of the lane's.
 
 2 Sign-off runs
 ===============
@@ -204,6 +210,11 @@ lane   L7, 1133 grade, --release            SIGNOFF PASS, 30 checks             
 top    T26, 1133 grade, --release           SIGNOFF PASS, 32 checks                     release_1_2
 lane   L7, release build, --release         SIGNOFF PASS, 30 checks                     release_1_2
 top    T26, release build, --release        SIGNOFF PASS, 32 checks                     release_1_2
+lane   L18, clean clone, --record           SIGNOFF PASS, 29 checks                     release_1_3 (earlier)
+top    T40, clean clone, --record           SIGNOFF PASS, 31 checks                     release_1_3 (earlier)
+lane   L20, --record, both grades           SIGNOFF PASS, 29 checks each                hold_recovery, s. 7
+lane   L20, --release, both grades          SIGNOFF PASS, 30 checks each                release_1_3
+top    T43, --record, both grades           SIGNOFF PASS, 31 checks each                release_1_3
 =====  ===================================  ==========================================  ======================
 
 The figures of both runs are in signoff.csv, which the record check of the

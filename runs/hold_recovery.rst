@@ -95,6 +95,8 @@ T37    L18     4,343  1,693 back, 53 swapped        n/k    +17.2 / -7.8, hold +6
 T38    L18     4,343  1,693 back, 396 swapped       n/k    +17.2 / -7.8, hold +4.6
 T39    L18     4,343  1,693 back, 2,033 swapped     n/k    n/k / -7.8
 T40    L18     4,338  1,684 back, 185 swapped       412    +40.2 / +10.3, hold +6.2
+T41    L20     4,379  2,596 back, 0 swapped, +2.9   n/k    +22.5 / -5.5, hold +1.7
+T43    L20     4,384  2,631 back, 0 swapped, -3.8   278    +37.7 / +9.7, hold +6.9
 =====  ======  =====  ============================  =====  =======================
 
 With the delay cells a ``load_data`` bit takes two cells (``HB3xp67`` twice
@@ -252,7 +254,8 @@ match_lane and match_lane_1133, 29 checks each, record not applicable),
 and their rows replace the lane's in runs/signoff.csv.
 
 Run T41 is the top built from synthesis on run L20's views with the
-committed flow (commit 1e39efa): 4,111 hold cells, the Vt stage returned
+committed flow (commit 1e39efa): 4,379 hold cells (4,111 in an earlier
+count of this record was wrong; counted again on the rebuild of section 8), the Vt stage returned
 2,596 SLVT cells to LVT and swapped none, setup at 0.882 ns +2.9 ps on the
 flow's extraction with one end below the stage's 12 ps aim. Flat timing
 (``make flat-timing``): at 0.937 ns FLAT PASS, setup +22.5 ps, hold
@@ -272,3 +275,76 @@ change was not committed. The top on the new lane therefore stays open:
 the input path from ``result_ready`` needs its capture register moved or
 clocked later, and the reset path into the result strip needs hold margin
 against the hand-off parasitics that the flow's extraction does not give.
+
+8 The top's last fixes on the hand-off parasitics
+================================================
+
+Logs of these runs are in /var/cache/smu-logs/s8 of the machine that made
+them. The machine was replaced again; lane and top were rebuilt from an
+empty build folder at commit 2d2bda1. The lane's DEF equals run L20 (MD5
+d39ea1ef...), and the top reproduced run T41: Vt stage returning 2,596
+SLVT cells, setup +2.9 ps at 0.882 ns on the flow's extraction, flat
+timing at 0.882 ns -5.5 ps, hold +1.7 ps.
+
+Timed in the place-and-route tool on run T41's routed top with the lanes'
+views, the router's extraction and the hand-off parasitics disagree where
+flat timing and the flow did: worst hold at the fast corner +12.1 against
++1.7 ps, worst setup at 0.882 ns +2.9 against -3.8 ps. The worst hold
+ends are reset and fill paths from the centre branch into the strip's
+centre (``u_core_reset.u_sync.stage2_q`` to ``u_results.fill_q[1]``,
+``fill_q[2]``, ``hold_issue``, ``u_load.tag_reg[0]``), and the whole
+difference sits in the strip's clock riser: its two long stages take
+44.3 and 46.1 ps on the router's extraction and 53.2 and 51.9 ps with the
+vias' resistance (tools/README.rst). The branch balance and the routed
+repair, which read the router's extraction, therefore leave the strip's
+centre about 15 ps later than they aim.
+
+Run T43 (commit be3b463) keeps run T41's layout up to the detailed route.
+The Vt stage now reads the hand-off parasitics of the routed top (it
+returned 2,631 SLVT cells to LVT, after undoing 13, and swapped none, since the one
+end below its 12 ps aim, ``slice_read_sel_q[0][0]`` at -3.8 ps, is SLVT
+already), and a new scripted stage after it (``5_5_eco_timing``,
+flow/string_match_unit/eco_timing.tcl) times the hand-off parasitics one
+corner a session under both modes of both grades:
+
+- one register below 8 ps of setup, ``u_results.slice_read_sel_q[0][0]``
+  (-3.8 ps; what it launches has 54.7 ps, its input over 45 ps of hold),
+  gets a ``BUFx4`` ahead of its clock pin;
+- the five inputs below 5 ps of hold get a cell each: ``HB1xp67`` at
+  ``u_load.tag_beat[2]``, ``u_load.tag_reg[0]``, ``u_results.fill_q[1]``
+  and ``u_results.hold_issue``, and a ``BUFx2`` at ``u_results.fill_q[2]``,
+  whose 39.2 ps of setup at 0.882 ns do not allow the delay cell (it took
+  33 ps of setup there in a first trial; the ``BUFx2`` takes 30);
+- 12 nets are routed again with every other cell held in place, and the
+  stage's check on the new parasitics reads setup +37.6 and +9.6 ps at the
+  two grades and hold +8.4 ps in both modes.
+
+``make flat-timing`` on run T43: FLAT PASS at 0.937 ns (setup +37.7 ps,
+hold +6.9 ps) and at 0.882 ns (setup +9.7 ps, hold +6.9 ps), four
+sessions each. ``make clock-skew``: port registers within 29.1, 25.6 and
+24.8 ps of the mean at the slow, typical and fast corners (limit 30; the
+latest is in the strip's centre, whose branch stands 22 ps after the mean
+at the slow corner for the riser's sake); worst lane boundary pair 22.5,
+33.3 and 47.1 ps (R8, still open); root to a lane's clock pin 226 to
+232 ps at the slow corner. Hold cells: 4,384 at the top (3,673
+``HB3xp67``, 343 ``HB4xp67``, 66 ``HB2xp67``, 295 ``HB1xp67``, 7
+``BUFx2``) and 281 a lane, 6,632 in the unit. SLVT cells: 278 at the top
+(0.8%), 6 a lane; channels 8.208 um.
+
+``make hold-census`` on runs L20 and T43 (``CENSUS_DIR=build/census_T43``,
+grade 1067, five sessions, ``CENSUS PASS``): 4,379 ``hold<N>`` cells at
+the top in 2,329 chains, 2,116 of them port paths (2,048 on ``load_data``,
+66 from the result strip to ``result_data``), 210 on scan links and 3
+others; 281 a lane in 279 chains (65 on ``wr_data``, 131 on
+``class_table``, 34 on commands, 8 on scan links, 6 on ``scan_in``). The
+census counts ``hold<N>`` instances only, so the timing ECO's five cells
+(``holdeco<N>``) are not in its figures; with them the top holds 4,384.
+
+``make lane-hold-budgets`` on run T43 (24 sessions, 2 threads each): HOLD
+BUDGET FAIL. Every session passed, but the combiner found the ``carry_in``
+budget of 88 ps 9 ps above what the flat paths of run T43 leave after the
+top's 12 ps margin. The flat hold slack of the ``carry_in`` paths is
++55.1 ps at the fast corner (``make flat-timing``), so no path misses; the
+flat paths of run T43 allow at most 79 ps, and a budget lowered to that
+needs a new lane and top. That rebuild was not made, and the check stays
+failed on run T43.

@@ -23,47 +23,53 @@ operations, result layouts, ordering rules) and [doc/plan.rst](doc/plan.rst)
 
 ## Status
 
-**Release 1.2 (commit d7f8d93) stays the released set.** A release 1.3
-candidate, which recovers three quarters of release 1.2's hold buffers
-(`doc/plan.rst` section 14), is on this branch (layouts lane run L18 and
-top run T40, flow at commit 798ba1f; `runs/hold_recovery.rst`,
-`runs/release_1_3.rst`). It does not yet replace release 1.2. From commit 1e39efa the lane is
-also repaired at the 1.133 GHz grade's constraints (run L20: lane
-SIGNOFF PASS at both grades in `--record` runs, 29 checks each, setup
-+51.1 and +39.4 ps, hold +6.4 ps, 281 hold cells a lane; its rows in
-`runs/signoff.csv` are from commit 3cdc550), but the top built on that
-lane (run T41) misses flat timing at 0.882 ns by 5.5 ps on
-`result_ready` (`runs/hold_recovery.rst` section 7). The table gives
-runs L18 and T40, which the flow before commit 1e39efa builds:
+**Release 1.2 (commit d7f8d93) stays the released set; the release 1.3
+candidate is lane run L20 and top run T43, flow at commit d4a4fab.** It
+recovers three quarters of release 1.2's hold buffers (`doc/plan.rst`
+section 14) on the frozen RTL, pins, outlines and clock distribution, and
+keeps both speed grades. Its whole sign-off runs on the working build read
+SIGNOFF PASS at both levels and both grades: the lane's with the release
+bars (`--release`, 30 checks each; its `--record` runs are from commit
+3cdc550), the top's with `--record` (31 checks each, commits 572eda6 and
+6740a05). The top's `--release` runs had not ended at this commit. Flat timing, port registers, floorplan, SLVT share,
+channels, scan, the four-state check and the hand-off timing pass at both
+grades (`runs/release_1_3.rst`). Open for release 1.3: the lane's hold
+budget check (`make lane-hold-budgets` fails on `carry_in`, whose 88 ps
+budget is 9 ps above what run T43's flat paths leave after the top's
+12 ps margin, while those paths hold +55.1 ps flat), the sign-off of a
+clean clone of the release commit, and the two items of the plan open
+since release 1.1 (R8 and the trunk delay, `signoff/pending`). The
+figures below come from commit 6740a05's build.
 
-| Figure | Candidate, 0.937 ns | Candidate, 0.882 ns | Release 1.2 (0.937 / 0.882 ns) |
+| Figure | Release 1.3 candidate, 0.937 ns | 0.882 ns | Release 1.2 (0.937 / 0.882 ns) |
 |---|---|---|---|
-| Hold buffers, top plus eight lanes | 6,834 (top 4,338, lane 312 each) | same layout | 26,409 (9,169, 2,155 each) |
-| SLVT cells, top / lane | 412 (1.1%) / 6 (0.04%) | same layout | 2,589 (6.3%) / 15 (0.1%) |
-| Lane sign-off setup / hold | +49.7 / +6.1 ps, SIGNOFF PASS (29, record run) | -42.8 ps on `first_byte[4]` / +6.1 ps, SIGNOFF FAIL | +50.0 / +4.9 ps; +20.0 / +4.9 ps |
-| Top sign-off setup / hold, both modes | +43.8 / +9.6 ps, SIGNOFF PASS (31, record run) | +10.4 / +9.6 ps; FAIL on the lane's run only (`--only` of the figure checks) | +50.3 / +6.5 ps; +12.3 / +6.5 ps |
-| Flat setup / hold across the hierarchy | +40.2 / +6.2 ps | +10.3 / +6.2 ps | +27.8 / +5.5 ps; +1.6 / +5.5 ps |
-| Power, workload at TT | 254.0 mW (lane 30.1 mW) | 268.8 mW (lane 31.8 mW) | 257.3 mW; 272.2 mW |
-| Static drop, lane / top | 0.40% / 1.09% | 1.15% (top) | 0.40% / 1.10%; 0.42% / 1.16% |
-| Placed standard cells with taps; cell area, lane / top | 176,777; 2,284 / 6,489 um2 | same layout | 195,465; 2,437 / 6,876 um2 |
-| Lane utilization on its frozen outline | 52.7% | same | 53.6% |
-| Port registers against the mean, slow / typ / fast | 25.7 / 20.7 / 27.9 ps | same clock network | 20.7 / 16.5 / 26.3 ps |
-| Worst lane boundary pair (R8), slow / typ / fast | 27.5 / 36.4 / 50.9 ps (open) | same | 34.9 / 42.0 / 53.9 ps |
-| Root to a lane's clock pin (plan: 200 ps) | 230 to 239 ps (open) | same | 226 to 235 ps |
+| Hold buffers, top plus eight lanes | 6,632 (top 4,384, lane 281 each) | same layout | 26,409 (9,169, 2,155 each) |
+| SLVT cells, top / lane | 278 (0.8%) / 6 (0.04%) | same layout | 2,589 (6.3%) / 15 (0.1%) |
+| Lane sign-off setup / hold | +51.1 / +6.4 ps, SIGNOFF PASS (30, `--release`) | +39.4 / +6.4 ps, SIGNOFF PASS (30, `--release`) | +50.0 / +4.9 ps; +20.0 / +4.9 ps |
+| Top sign-off setup / hold, both modes | +38.4 / +8.2 ps, SIGNOFF PASS (31, `--record`) | +10.4 / +8.2 ps, SIGNOFF PASS (31, `--record`) | +50.3 / +6.5 ps; +12.3 / +6.5 ps |
+| Flat setup / hold across the hierarchy | +37.7 / +6.9 ps | +9.7 / +6.9 ps | +27.8 / +5.5 ps; +1.6 / +5.5 ps |
+| Hand-off set timed on its own | 24 slacks within 0.3 ps of sign-off | 24 slacks within 0.3 ps | within 1.3 / 1.1 ps |
+| Power, workload at TT | 254.0 mW (lane 30.05 mW) | 268.8 mW (lane 31.8 mW) | 257.3 mW; 272.2 mW |
+| Static drop, lane / top | 0.47% / 1.09% | 0.50% / 1.15% | 0.40% / 1.10%; 0.42% / 1.16% |
+| Placed standard cells with taps; cell area, lane / top | 174,855; 2,269.9 / 6,497.4 um2 | same layout | 195,465; 2,437 / 6,876 um2 |
+| Lane utilization on its frozen outline | 52.6% | same | 53.6% |
+| Port registers against the mean, slow / typ / fast | 29.1 / 25.6 / 24.8 ps | same clock network | 20.7 / 16.5 / 26.3 ps |
+| Worst lane boundary pair (R8), slow / typ / fast | 22.5 / 33.3 / 47.1 ps (open) | same | 34.9 / 42.0 / 53.9 ps |
+| Root to a lane's clock pin (plan: 200 ps) | 226 to 232 ps (open) | same | 226 to 235 ps |
 
 The candidate's means: delay cells (`HB1xp67` to `HB4xp67`, RVT) freed
 for the hold repair alone under a 55 ps setup margin; the lane's hold
-repaired once, on the extraction after the detailed route; the lane's
-scan chains ordered along its built tree; the lane's input hold budgets
-derived from the boundary as built (`doc/budgets.rst` section 8); SLVT
-cells with slack to spare returned to LVT by the top's Vt stage. The
-top's 4,096 `load_data` cells remain: each bit needs about 55 ps at the
-fast corner against the specification's 0 ps minimum input delay, two
-delay cells. Open for the candidate: the top on run L20's lane (run T41,
-flat setup -5.5 ps at 0.882 ns on `result_ready`; a setup repair at that
-grade on the top's global routes, run T42, did not mend it and moved a
-reset path's flat hold to -5.0 ps), the release-bar runs (only the lane's at 0.937 ns passed, 30 checks), `make handoff-sta` on the candidate, and the census on run
-T40 (it ran on run T35).
+repaired once, on the extraction after the detailed route, and its setup
+repaired at both grades' constraints; the lane's scan chains ordered along
+its built tree; the lane's input hold budgets derived from the boundary as
+built (`doc/budgets.rst` section 8); SLVT cells with slack to spare
+returned to LVT by the top's Vt stage; and a last scripted timing ECO on
+the routed top that reads the hand-off parasitics, since the router's own
+extraction reads the strip's clock risers 10 to 15 ps early (one clock
+buffer for `u_results.slice_read_sel_q[0][0]`, five hold cells;
+`runs/hold_recovery.rst` section 8). The top's 4,096 `load_data` cells
+remain: each bit needs about 55 ps at the fast corner against the
+specification's 0 ps minimum input delay, two delay cells.
 
 Release 1.2 is commit d7f8d93; release 1.1 is commit 137d6e8 and release
 1.0 commit 4c9e96a ([doc/release.rst](doc/release.rst) says what each
@@ -194,6 +200,16 @@ both releases' insertion at each corner for balancing the core's tree.
   24 ps (30 ps fast) by themselves and the branches are balanced at the
   slow corner only. The trunk's five stages take 30 to 40 ps each, and the
   router lays it at the default width (`runs/top_clock.rst`, section 5).
+- Noticed and left alone in the release 1.3 candidate: the routed branch
+  balance and the routed repair inside the detailed-route step still read
+  the router's own extraction, so the strip's centre branch stands 22 ps
+  after the mean arrival at the slow corner and its registers set the
+  port-register figure (29.1 ps against the limit of 30); the timing ECO
+  then reads the hand-off parasitics and mends what is left
+  (`runs/hold_recovery.rst` section 8). `make hold-census` counts the
+  `hold<N>` cells only, not the ECO's five `holdeco<N>` cells. The ECO's
+  cell for the `u_results.fill_q[2]` hold end took 30 ps of setup at
+  0.882 ns, which makes it the worst setup path of that grade (+10.4 ps).
 - Noticed and left alone in release 1.2: flat timing at 0.882 ns reads the
   `result_data` port paths at +1.6 ps from the hand-off constraints'
   reference register, where the flow's extraction read them above +15 ps
