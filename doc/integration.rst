@@ -213,6 +213,11 @@ Static drop, lane      0.40% (1.0%)        0.42% (1.0%)
 Static drop, in all    1.50%               1.58%
 =====================  ==================  ==================
 
+The table gives release 1.2. The release 1.3 candidate (runs L20 and T43,
+runs/release_1_3.rst) draws 254.0 mW at the 1067 grade and 268.8 mW at the
+1133 grade, each lane 30.05 and 31.8 mW, with a static drop of 1.09% and
+1.15% at the top and 0.47% and 0.50% in the lane.
+
 Both stay within the 3% of the requirements.
 
 7 Resets and test
