@@ -98,7 +98,8 @@ two grades, hold +6.9 ps; the hand-off set, timed on its own, lies within
 ``make lane-hold-budgets`` fails on run T43: the ``carry_in`` budget of
 88 ps is 9 ps above what the flat paths leave after the top's 12 ps
 margin, though those paths hold +55.1 ps flat. The candidate has not been
-signed off from a clean clone. The two items of the plan left open by
+signed off from a clean clone; a clean clone of commit 572eda6 built both
+layouts byte-equal to the signed-off ones. The two items of the plan left open by
 release 1.1 stay open in both grades: a lane's boundary registers and the
 top registers facing them should be clocked within 10 ps (design review
 R8; 22.5, 33.3 and 47.1 ps at the slow, typical and fast corners, against

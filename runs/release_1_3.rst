@@ -16,8 +16,10 @@ lane's DEF equals run L20, MD5 d39ea1ef...; the top reproduced run T41),
 then the top's stages after the detailed route again at commit be3b463
 (``make top-gds``), which adds the timing ECO on the hand-off parasitics.
 The routed DEF of run T43 has the MD5 a42ae4aeba6d4729531a7ae270de5c6d.
-A clean clone of commit 572eda6 was being built for comparison and had
-not ended at this commit.
+A clean clone of commit 572eda6 (/work/r14, empty build folder,
+``make THREADS=4 lane-gds lane-views top-gds``) built both levels again
+with routed DEF files byte-equal to these (d39ea1ef... and a42ae4ae...);
+the sign-off was not run in that clone.
 
 The earlier candidate, lane run L18 and top run T40 (flow at commit
 798ba1f), was built in a clean clone; its lane missed the faster grade

@@ -37,7 +37,8 @@ grades (`runs/release_1_3.rst`). Open for release 1.3: the lane's hold
 budget check (`make lane-hold-budgets` fails on `carry_in`, whose 88 ps
 budget is 9 ps above what run T43's flat paths leave after the top's
 12 ps margin, while those paths hold +55.1 ps flat), the sign-off of a
-clean clone of the release commit, and the two items of the plan open
+clean clone of the release commit (a clean clone of commit 572eda6
+built both layouts byte-equal, but was not signed off), and the two items of the plan open
 since release 1.1 (R8 and the trunk delay, `signoff/pending`). The
 figures below come from commit 6740a05's build.
 
