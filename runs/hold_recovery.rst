@@ -348,3 +348,22 @@ top's 12 ps margin. The flat hold slack of the ``carry_in`` paths is
 flat paths of run T43 allow at most 79 ps, and a budget lowered to that
 needs a new lane and top. That rebuild was not made, and the check stays
 failed on run T43.
+
+Delay cells by the worst setup slack through them at the slow corner, from
+``make flat-timing`` on runs L20 and T43 (all eight lanes counted):
+
+=============  ===============  ===============
+Band (ps)      0.937 ns         0.882 ns
+=============  ===============  ===============
+lane 25-50     0                62
+lane 50-100    49               134
+lane 100-200   369              387
+lane >= 200    3,414            3,249
+top 25-50      0                55
+top 50-100     66               522
+top 100-200    4,185            3,677
+top >= 200     212              209
+=============  ===============  ===============
+
+No delay cell lies on a path with less than 25 ps of setup slack at either
+grade.

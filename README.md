@@ -46,6 +46,7 @@ figures below come from commit 6740a05's build.
 |---|---|---|---|
 | Hold buffers, top plus eight lanes | 6,632 (top 4,384, lane 281 each) | same layout | 26,409 (9,169, 2,155 each) |
 | SLVT cells, top / lane | 278 (0.8%) / 6 (0.04%) | same layout | 2,589 (6.3%) / 15 (0.1%) |
+| Delay cells by setup slack through them, slow corner | none below 50 ps; 66 (top) and 49 (lanes) at 50-100 ps | none below 25 ps; 55 and 62 at 25-50 ps | none (buffers only) |
 | Lane sign-off setup / hold | +51.1 / +6.4 ps, SIGNOFF PASS (30, `--release`) | +39.4 / +6.4 ps, SIGNOFF PASS (30, `--release`) | +50.0 / +4.9 ps; +20.0 / +4.9 ps |
 | Top sign-off setup / hold, both modes | +38.4 / +8.2 ps, SIGNOFF PASS (31, `--record`) | +10.4 / +8.2 ps, SIGNOFF PASS (31, `--record`) | +50.3 / +6.5 ps; +12.3 / +6.5 ps |
 | Flat setup / hold across the hierarchy | +37.7 / +6.9 ps | +9.7 / +6.9 ps | +27.8 / +5.5 ps; +1.6 / +5.5 ps |
