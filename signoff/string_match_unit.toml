@@ -29,9 +29,13 @@ name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
 [[macro]]
-name = "match_lane"
-lef  = "build/match_lane/views/match_lane.lef"
-gds  = "build/match_lane/results/asap7/match_lane/base/6_final.gds"
+name   = "match_lane"
+lef    = "build/match_lane/views/match_lane.lef"
+gds    = "build/match_lane/results/asap7/match_lane/base/6_final.gds"
+# The lane's run of the same grade. Without it the run takes the newest
+# lane run on the same GDS, which may be the faster grade's: the --release
+# run of run T43 read 268.15 mW for the unit, the lanes at 0.882 ns.
+report = "build/signoff/match_lane/report.json"
 
 # Timing views from the lane's parasitics with the vias' resistance, the
 # set that the top's layout reads
