@@ -64,7 +64,18 @@ the top's with 11:
    SIGNOFF PASS match_lane_1133: 30 passed; not applicable: frozen, antenna, rebuilt, levels   (--release, run L20)
    SIGNOFF PASS string_match_unit_1133: 31 passed; not applicable: frozen, antenna, record   (--record)
 
-The top's ``--release`` runs at both grades had not ended at this commit.
+The top's ``--release`` run at 0.937 ns failed its record check alone:
+
+.. code-block:: text
+
+   SIGNOFF FAIL string_match_unit (not signed off): 31 passed; failed: record; not applicable: frozen, antenna
+         fail power_mw: 268.15, recorded as 254.03 (within 5.08)
+
+The main grade's configuration named no lane run for the ``match_lane``
+macro, so the run took the newest lane run on the same GDS, the faster
+grade's, and counted the lanes at their 0.882 ns power. Commit 41f0826
+names the lane run of the grade, as the faster grade's configuration
+already did. The top's ``--release`` run at 0.882 ns was started after it.
 
 At 0.937 ns the lane reads setup +51.1 ps and hold +6.4 ps, 30.05 mW and a
 static drop of 0.47%; the top setup +38.4 ps and hold +8.2 ps in both
