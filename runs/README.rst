@@ -215,6 +215,7 @@ top    T40, clean clone, --record           SIGNOFF PASS, 31 checks             
 lane   L20, --record, both grades           SIGNOFF PASS, 29 checks each                hold_recovery, s. 7
 lane   L20, --release, both grades          SIGNOFF PASS, 30 checks each                release_1_3
 top    T43, --record, both grades           SIGNOFF PASS, 31 checks each                release_1_3
+top    T43, --release, 0.937 ns             FAIL: record, the lanes' 0.882 ns power     release_1_3
 =====  ===================================  ==========================================  ======================
 
 The figures of both runs are in signoff.csv, which the record check of the
