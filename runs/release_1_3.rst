@@ -75,7 +75,14 @@ The main grade's configuration named no lane run for the ``match_lane``
 macro, so the run took the newest lane run on the same GDS, the faster
 grade's, and counted the lanes at their 0.882 ns power. Commit 41f0826
 names the lane run of the grade, as the faster grade's configuration
-already did. The top's ``--release`` run at 0.882 ns was started after it.
+already did. The top's ``--release`` run at 0.882 ns, made after it:
+
+.. code-block:: text
+
+   SIGNOFF PASS string_match_unit_1133: 32 passed; not applicable: frozen, antenna
+
+The main grade's ``--release`` run was started again at commit 41f0826's
+configuration after it.
 
 At 0.937 ns the lane reads setup +51.1 ps and hold +6.4 ps, 30.05 mW and a
 static drop of 0.47%; the top setup +38.4 ps and hold +8.2 ps in both

@@ -31,7 +31,7 @@ keeps both speed grades. Its whole sign-off runs on the working build read
 SIGNOFF PASS at both levels and both grades: the lane's with the release
 bars (`--release`, 30 checks each; its `--record` runs are from commit
 3cdc550), the top's with `--record` (31 checks each, commits 572eda6 and
-6740a05). The top's `--release` run at 0.937 ns failed its record check on the unit's power alone (268.15 mW against 254.03 mW), because the main grade's configuration named no lane run and the run read the faster grade's lanes; commit 41f0826 names it. Flat timing, port registers, floorplan, SLVT share,
+6740a05). The top's `--release` run at 0.937 ns failed its record check on the unit's power alone (268.15 mW against 254.03 mW), because the main grade's configuration named no lane run and the run read the faster grade's lanes; commit 41f0826 names it. At 0.882 ns the top's `--release` run reads SIGNOFF PASS (32 checks). Flat timing, port registers, floorplan, SLVT share,
 channels, scan, the four-state check and the hand-off timing pass at both
 grades (`runs/release_1_3.rst`). Open for release 1.3: the lane's hold
 budget check (`make lane-hold-budgets` fails on `carry_in`, whose 88 ps
