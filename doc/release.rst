@@ -86,7 +86,8 @@ The top's ``--release`` run at 0.937 ns failed its record check on the
 unit's power alone (268.15 mW against 254.03 mW): its configuration named
 no lane run, and the run took the faster grade's lane run; commit 41f0826
 names it (runs/release_1_3.rst). At 0.882 ns the top's ``--release`` run
-reads SIGNOFF PASS string_match_unit_1133, 32 passed.
+reads SIGNOFF PASS string_match_unit_1133, 32 passed, and the main grade's,
+made again at commit 41f0826, SIGNOFF PASS string_match_unit, 32 passed.
 
 At 0.937 ns the lane reads setup +51.1 ps and hold +6.4 ps, 30.05 mW and a
 static drop of 0.47%; the top setup +38.4 ps and hold +8.2 ps in both

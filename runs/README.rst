@@ -217,6 +217,7 @@ lane   L20, --release, both grades          SIGNOFF PASS, 30 checks each        
 top    T43, --record, both grades           SIGNOFF PASS, 31 checks each                release_1_3
 top    T43, --release, 0.937 ns             FAIL: record, the lanes' 0.882 ns power     release_1_3
 top    T43, --release, 0.882 ns             SIGNOFF PASS, 32 checks                     release_1_3
+top    T43, --release, 0.937 ns, again      SIGNOFF PASS, 32 checks                     release_1_3
 =====  ===================================  ==========================================  ======================
 
 The figures of both runs are in signoff.csv, which the record check of the

@@ -81,8 +81,15 @@ already did. The top's ``--release`` run at 0.882 ns, made after it:
 
    SIGNOFF PASS string_match_unit_1133: 32 passed; not applicable: frozen, antenna
 
-The main grade's ``--release`` run was started again at commit 41f0826's
-configuration after it.
+The main grade's ``--release`` run, made again at commit 41f0826's
+configuration after it:
+
+.. code-block:: text
+
+   SIGNOFF PASS string_match_unit: 32 passed; not applicable: frozen, antenna
+
+Both levels therefore read SIGNOFF PASS at both grades with the release
+bars on runs L20 and T43.
 
 At 0.937 ns the lane reads setup +51.1 ps and hold +6.4 ps, 30.05 mW and a
 static drop of 0.47%; the top setup +38.4 ps and hold +8.2 ps in both

@@ -31,7 +31,7 @@ keeps both speed grades. Its whole sign-off runs on the working build read
 SIGNOFF PASS at both levels and both grades: the lane's with the release
 bars (`--release`, 30 checks each; its `--record` runs are from commit
 3cdc550), the top's with `--record` (31 checks each, commits 572eda6 and
-6740a05). The top's `--release` run at 0.937 ns failed its record check on the unit's power alone (268.15 mW against 254.03 mW), because the main grade's configuration named no lane run and the run read the faster grade's lanes; commit 41f0826 names it. At 0.882 ns the top's `--release` run reads SIGNOFF PASS (32 checks). Flat timing, port registers, floorplan, SLVT share,
+6740a05). The top's `--release` run at 0.937 ns failed its record check on the unit's power alone (268.15 mW against 254.03 mW), because the main grade's configuration named no lane run and the run read the faster grade's lanes; commit 41f0826 names it. The top's `--release` runs, the main grade's made again at that commit, read SIGNOFF PASS at both grades (32 checks each). Flat timing, port registers, floorplan, SLVT share,
 channels, scan, the four-state check and the hand-off timing pass at both
 grades (`runs/release_1_3.rst`). Open for release 1.3: the lane's hold
 budget check (`make lane-hold-budgets` fails on `carry_in`, whose 88 ps
@@ -48,7 +48,7 @@ figures below come from commit 6740a05's build.
 | SLVT cells, top / lane | 278 (0.8%) / 6 (0.04%) | same layout | 2,589 (6.3%) / 15 (0.1%) |
 | Delay cells by setup slack through them, slow corner | none below 50 ps; 66 (top) and 49 (lanes) at 50-100 ps | none below 25 ps; 55 and 62 at 25-50 ps | none (buffers only) |
 | Lane sign-off setup / hold | +51.1 / +6.4 ps, SIGNOFF PASS (30, `--release`) | +39.4 / +6.4 ps, SIGNOFF PASS (30, `--release`) | +50.0 / +4.9 ps; +20.0 / +4.9 ps |
-| Top sign-off setup / hold, both modes | +38.4 / +8.2 ps, SIGNOFF PASS (31, `--record`) | +10.4 / +8.2 ps, SIGNOFF PASS (31, `--record`) | +50.3 / +6.5 ps; +12.3 / +6.5 ps |
+| Top sign-off setup / hold, both modes | +38.4 / +8.2 ps, SIGNOFF PASS (31 `--record`, 32 `--release`) | +10.4 / +8.2 ps, SIGNOFF PASS (31 `--record`, 32 `--release`) | +50.3 / +6.5 ps; +12.3 / +6.5 ps |
 | Flat setup / hold across the hierarchy | +37.7 / +6.9 ps | +9.7 / +6.9 ps | +27.8 / +5.5 ps; +1.6 / +5.5 ps |
 | Hand-off set timed on its own | 24 slacks within 0.3 ps of sign-off | 24 slacks within 0.3 ps | within 1.3 / 1.1 ps |
 | Power, workload at TT | 254.0 mW (lane 30.05 mW) | 268.8 mW (lane 31.8 mW) | 257.3 mW; 272.2 mW |
