@@ -29,6 +29,7 @@ module match_tracker
   logic [10:0] op_index_q;
   logic        none_q;
   logic [10:0] index_q;
+  logic        valid_q;
 
   // Lowest lane with a match in this beat
   always_comb begin
@@ -65,11 +66,15 @@ module match_tracker
   // Index output, at the last beat
   always_ff @(posedge clk) begin
     if (rst) begin
-      match_valid <= 1'b0;
+      valid_q <= 1'b0;
     end else begin
-      match_valid <= advance & tag9_last;
+      valid_q <= advance & tag9_last;
     end
   end
+
+  // The reset acts synchronously, so the valid register clears one edge
+  // after the domain enters reset; the port is low from that entry edge on.
+  assign match_valid = valid_q & ~rst;
 
   always_ff @(posedge clk) begin
     if (advance && tag9_last) begin

@@ -24,6 +24,7 @@ module op_queue
   logic [ENTRIES-1:0]      valid_q;
   logic [ENTRIES-1:0]      valid_next;
   logic [1:0]              tail_q;
+  logic                    ready_q;
   logic                    accept;
 
   assign accept = issue_valid & issue_ready;
@@ -56,13 +57,17 @@ module op_queue
   end
 
   // Issue ready
+  // The reset acts synchronously, so the register clears one edge after the
+  // domain enters reset; the port is low from that entry edge on.
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      issue_ready <= table_valid & ~&valid_next;
+      ready_q <= table_valid & ~&valid_next;
     end
   end
+
+  assign issue_ready = ready_q & ~rst;
 
   // Read port
   assign read_valid = valid_q[read_slot];

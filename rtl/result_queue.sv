@@ -29,6 +29,7 @@ module result_queue
   logic [DEPTH-1:0]     slice_read_sel_q [LANES];
   logic [2:0]           fill_q;
   logic [2:0]           fill_next;
+  logic                 valid_q;
   logic                 write;
   logic                 take;
   logic [BEAT_BITS-1:0] entry_data [DEPTH];
@@ -45,15 +46,19 @@ module result_queue
     if (rst) begin
       write_sel_q  <= DEPTH'(1);
       fill_q       <= '0;
-      result_valid <= 1'b0;
+      valid_q      <= 1'b0;
     end else begin
       if (write) begin
         write_sel_q <= {write_sel_q[DEPTH-2:0], write_sel_q[DEPTH-1]};
       end
       fill_q       <= fill_next;
-      result_valid <= fill_next != 3'd0;
+      valid_q      <= fill_next != 3'd0;
     end
   end
+
+  // The reset acts synchronously, so the valid register clears one edge
+  // after the domain enters reset; the port is low from that entry edge on.
+  assign result_valid = valid_q & ~rst;
 
   // Read pointer copies
   // Each lane slice selects its 256 output bits with a copy of its own, placed

@@ -31,8 +31,12 @@ module table_port
     .q   (req_sync)
   );
 
+  // A table is taken in a core reset too, so that the handshake runs on to
+  // the ring side's newest table while the core is held; the table counts
+  // as loaded only once the copy request after the reset has brought it
+  // again.
   assign table_waiting = req_sync & ~table_ack;
-  assign take          = ~core_rst & table_take & table_waiting;
+  assign take          = table_waiting & (core_rst | table_take);
 
   // The acknowledge has no reset and falls only once the request is seen
   // low. Clearing it in a core reset would let a second capture of the same
@@ -46,8 +50,9 @@ module table_port
     end
   end
 
-  // The copy request rises only once the core is out of reset, so that a
-  // ring update made during the reset is sent ahead of the old shadow.
+  // The copy request rises once the core is out of reset, when the
+  // handshakes of the reset have brought the ring side's newest table into
+  // the shadow, so that the first operation after the reset uses it.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       copy_req <= 1'b0;
