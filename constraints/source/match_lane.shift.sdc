@@ -21,10 +21,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The banks have a typical view only, which stands in for the slow and fast
-# corners with 10% each way.
+# The banks have a typical view only (0.7 V, 25 C), which stands in for the
+# slow and fast corners with 10% each way: their delay arcs are derated to
+# 0.90 early and 1.10 late, and their setup and hold checks are raised by
+# 10% (50 ps to 55 ps each). Figures that rest on the banks are estimates.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 
 # ============================================================================
 # Drivers and loads
