@@ -75,7 +75,9 @@ never lost. The shadow is written only at the edge that raises the request.
 -------------
 
 The core side has a table waiting when the synchronized request is high and
-``table_ack`` is low. Its rules are given in the table below.
+``table_ack`` is low. The core takes a waiting table when ``table_take`` is
+high or the core domain is in reset. Its rules are given in the table
+below. Every row whose condition holds at an edge acts at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -83,18 +85,29 @@ The core side has a table waiting when the synchronized request is high and
 
    * - Condition at a ``core_clk`` edge
      - Action
-   * - table waiting, ``table_take`` high, not in core reset
-     - ``class_table`` takes the shadow; ``table_ack`` set; ``copy_req``
-       cleared; ``table_valid`` set
+   * - table taken
+     - ``class_table`` takes the shadow and ``table_ack`` is set
    * - synchronized request low
      - ``table_ack`` cleared
    * - core domain in reset
-     - ``copy_req`` set; ``table_valid`` cleared
+     - ``copy_req`` and ``loaded`` cleared
+   * - out of reset, table taken
+     - ``copy_req`` cleared and ``loaded`` set
+   * - out of reset, ``loaded`` low, no table taken
+     - ``copy_req`` set
 
 ``table_take`` comes from the beat sequencer once no beat is in flight.
+During a core reset the core takes every table that is sent, so the
+handshake runs on to the ring side's newest table, but a table taken in the
+reset does not set ``loaded``. ``copy_req`` is held low in the reset and
+rises at the first edge after it unless a table is taken at that edge. The
+idle ring side answers it with its newest table (section 3.1), and the core
+takes that table and sets ``loaded``. ``table_valid`` is ``loaded`` outside
+a core reset, and ``issue_ready`` waits for it. The first operation accepted
+after a core reset therefore uses the newest table that the ring side holds.
+
 ``table_ack`` has no reset: it falls only when the request is seen low
-(section 5.2). ``class_table`` has no reset and keeps its value through a
-core reset until the copy arrives.
+(section 5.2). ``class_table`` has no reset.
 
 3.3 Sequence
 ------------
@@ -215,14 +228,17 @@ The cases of a core reset are listed in the table below.
      - Sequence
      - Outcome
    * - Ring side idle
-     - ``copy_req`` rises in the reset. The ring side raises the request
-       with the shadow unchanged, and the core takes it after the reset.
-       ``issue_ready`` stays low until then.
+     - No table is taken in the reset. ``copy_req`` rises once the reset
+       ends, the ring side raises the request with the shadow unchanged,
+       and the core takes it. ``issue_ready`` stays low until then.
      - Core gets the last table sent
    * - Request high, core has not taken the table
-     - After the reset the core takes the table, which also answers the
-       copy request. The copy request is low again before the ring side is
-       next idle, so no second handshake starts.
+     - The core takes the table in the reset, the handshake ends by its
+       four phases, and the ring side answers the copy request after the
+       reset with the same table. If the synchronized request rises only
+       at the end of the reset, the core takes the table after the reset
+       instead. That answers the copy request, which is low again before
+       the ring side is next idle, so no second handshake starts.
      - Table completed
    * - Core has acknowledged
      - ``table_ack`` is not cleared. The ring side lowers the request, the
@@ -230,12 +246,13 @@ The cases of a core reset are listed in the table below.
        the copy request.
      - Table completed, then copied again
    * - ``ring_update`` during the reset
-     - The ring side sends the table, and the request waits through the
-       reset. The core takes it after the reset.
-     - Core gets the new table
+     - The ring side sends the table once it is idle, and the core takes it
+       in the reset. Further updates in the reset follow in the same way.
+       After the reset the copy request brings the newest table again.
+     - Core gets the newest table
    * - Ring domain in reset too
-     - The copy request stays high until the ring side leaves reset and
-       answers it.
+     - The copy request rises once the core reset ends and stays high
+       until the ring side is out of reset and answers it.
      - Core gets the last table sent
 
 The acknowledge is kept through a core reset because clearing it breaks
@@ -255,17 +272,18 @@ does not take the same request twice.
 
 Updates while a handshake runs replace the pending table. The last one is
 sent as soon as the ring side is idle again, and one that falls on the edge
-that sends the previous table stays pending. Updates during a core reset
-wait in the pending register or in the request, and are taken after the
-reset.
+that sends the previous table stays pending. A core reset does not hold up
+these handshakes, because the core takes every table sent during the reset.
+The copy request after the reset brings the newest table to the core again
+(section 5.2).
 
 6 Liveness
 ==========
 
 No combination of resets leaves the handshake stuck. A ring reset forces the
 request low, which makes the core lower its acknowledge, which makes the
-ring side idle. A core reset leaves the handshake running and raises the
-copy request, which stays high until a table is taken and which the idle
-ring side always answers. The pending flag stays set until its table is
+ring side idle. A core reset leaves the handshake running. Once the reset
+ends, the copy request is high until a table is taken, and the idle ring
+side always answers it. The pending flag stays set until its table is
 sent. Once both domains are out of reset and the beat sequencer takes a
 waiting table, every update has reached the core within a bounded time.

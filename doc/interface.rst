@@ -17,7 +17,9 @@ lane slices of 32 bytes, and byte ``j`` of a beat is carried on bits
 
 The unit has two clock domains. The core domain (``core_clk``, 1.067 GHz)
 runs the operations. The ring domain (``ring_clk``, 100 MHz, asynchronous to
-the core) loads the class table. Each domain has its own reset.
+the core) loads the class table. Each domain has its own reset. Either
+clock may be stopped and restarted. While ``ring_clk`` is stopped, no table
+update is sent to the core (section 7.2).
 
 2 Ports
 =======
@@ -66,7 +68,8 @@ without reset, so its value is undefined after a reset.
 
 An operation is accepted at a rising edge of ``core_clk`` at which both
 ``issue_valid`` and ``issue_ready`` are high. ``issue_ready`` comes from a
-register and never depends on ``issue_valid`` in the same cycle. The
+register and never depends on ``issue_valid`` in the same cycle. An
+operation that has not been accepted may be withdrawn or changed. The
 operation queue holds four operations. Operations are executed in the order
 in which they are accepted.
 
@@ -96,10 +99,11 @@ repeated.
 ``match_valid`` is high for exactly one cycle for every MATCH and every FIND
 operation, and never for STORE or CLASSIFY. It has no ready signal. The
 cycles follow the order of the operations. ``match_index`` is valid in that
-cycle and holds its value until the next ``match_valid`` cycle. The
-``match_valid`` cycle of an operation comes after the operation's last beat
-has passed the lanes, and is not held up by ``result_ready`` once that beat
-has been read.
+cycle and holds its value until the next ``match_valid`` cycle or core
+reset. After a core reset it is undefined until the next ``match_valid``
+cycle. The ``match_valid`` cycle of an operation comes after the operation's
+last beat has passed the lanes, and is not held up by ``result_ready`` once
+that beat has been read.
 
 4 Operations
 ============
@@ -244,15 +248,16 @@ The core takes a new table only between operations. When a table is
 waiting, the operation being executed finishes with the old table, no
 further operation starts, and the new table is loaded once no beat is in
 flight. Operations then go on. An operation therefore always uses one table
-for all of its beats, and a table update is never held off by a stream of
-operations. ``issue_ready`` is not affected.
+for all of its beats. ``issue_ready`` is not affected.
 
-An operation accepted before a table update takes effect may use the old
-or the new table, depending on whether it started before the update was
-seen. An operation accepted after ``ring_update`` has been high for 40
-``core_clk`` cycles plus 6 ``ring_clk`` cycles and no beat is then in
-flight uses the new table. Operations that read classes or the delimiter
-should therefore not be issued during that window when the outcome matters.
+An operation accepted before a table update takes effect may use the old or
+the new table, depending on whether it started before the update was seen.
+An operation accepted 40 ``core_clk`` cycles plus 6 ``ring_clk`` cycles
+after the ``ring_clk`` edge that samples a table's ``ring_update`` uses that
+table or a later one, if from that edge on the ring domain was not reset and
+either no beat was in flight or ``result_ready`` stayed high with no read
+starved (section 9.3). Operations that read classes or the delimiter should
+therefore not be issued during that window when the outcome matters.
 
 After power-up the class table is undefined until the first ring update.
 
@@ -269,21 +274,26 @@ together, in any order.
 --------------------
 
 A core reset clears the operation queue, the pipeline, the running state,
-the result queue and the first-match tracking. While it lasts,
-``issue_ready``, ``result_valid`` and ``match_valid`` are low and load beats
-are dropped. Operations that were accepted and whose results have not left
-are lost.
+the result queue and the first-match tracking. ``issue_ready``,
+``result_valid`` and ``match_valid`` are low from the edge at which the core
+enters reset, and load beats are dropped up to and including the edge at
+which it leaves. Operations that were accepted and whose results have not
+left are lost.
 
-The register file is not cleared. A load accepted in the last five cycles
-before the core enters reset, or waiting in a write buffer (section 9.2),
-may be lost, and each beat that it would have written then holds either
-its old or its new data.
+The register file is not cleared. A load accepted at one of the five edges
+up to and including the one at which the core enters reset, or waiting in a
+write buffer (section 9.2), may be lost, and each beat that it would have
+written then holds either its old or its new data.
 
-After the core leaves reset, the core asks the ring domain for a copy of the
-current table. ``issue_ready`` stays low until that copy has been loaded, so
-the first operation accepted after a core reset always uses the table that
-the ring side holds. This waits for the ring domain to be out of reset.
-Loads are accepted from the first edge after the core leaves reset.
+The table handshake (section 7.2) goes on during a core reset, and the core
+takes every table that the ring side sends in that time. After the core
+leaves reset, it asks the ring side to send its newest table again.
+``issue_ready`` stays low until a table has been taken after the reset, so
+the first operation accepted after a core reset uses the newest table that
+the ring side holds, including one updated during the reset. The ring side
+answers only while the ring domain is out of reset and ``ring_clk`` runs.
+At power-up, until the ring domain's reset has acted, ``issue_ready`` may
+rise with the table undefined (section 7.2).
 
 8.2 Ring reset alone
 --------------------
@@ -331,17 +341,20 @@ Beat ``b`` of register ``r`` is in bank ``(b + r) mod 4`` at word
 ``{r, b[2]}``. A load and a read that fall on the same bank in the same
 cycle are served together by a two-entry write buffer in each lane: the read
 goes ahead and the load waits in the buffer until its bank is free. A read
-waits only when the buffer is full, or when a load to the same beat has not
-yet been written. The bank rules affect timing only, never the data that a
-read returns.
+waits only when a load meets it on its bank while both buffer slots are
+full, or when a load to the same beat has not yet been written. The bank
+rules affect timing only, never the data that a read returns.
 
 9.3 Throughput and latency
 --------------------------
 
 With ``result_ready`` high and no reset, the unit reads one beat per cycle
-with no bubble between operations, including while a load arrives in every
-cycle. A MATCH, CLASSIFY or STORE accepted at edge 0 into an empty unit
-shows its first result beat with ``result_valid`` high after edge 10, and at
-most 12 cycles after acceptance under a load stream. Contention that slows
-reads is limited to a load stream that writes one bank in every cycle, which
-starves reads of that bank until it stops.
+with no bubble between operations. A table update (section 7.2) leaves a
+gap of 11 cycles between the two operations around it. A MATCH, CLASSIFY or
+STORE accepted at edge 0 into an empty unit shows its first result beat with
+``result_valid`` high after edge 10, and at most 12 cycles after acceptance
+under a load stream.
+
+A load stream that writes one bank in every cycle starves reads of that bank
+until it stops. Other load streams slow a read only by the waits of section
+9.2.
