@@ -68,7 +68,8 @@ table, which start and end inside the unit; the reset exceptions name only
 their ports and stay in the model. The lane's views are written once, from
 its hand-off parasitics, and the top's layout, its sign-off, flat timing
 and this set all read them. Figures that rest on the SRAMs' typical-only
-view with its 10% derate are estimates (doc/plan.rst, section 9).
+view, with its 10% delay derate and its checks raised by 10%, are
+estimates (doc/plan.rst, section 9).
 
 The set was checked as follows.
 

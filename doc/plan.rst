@@ -204,10 +204,11 @@ acknowledge handshake with a ``sync_cell`` in each direction. The ring side
 copies the pending table into its shadow and raises the request only while
 the request and its synchronized acknowledge are both low. The core captures
 the shadow while the synchronized request is high and its acknowledge low,
-once no beat is in flight, and then raises the acknowledge. After a core
-reset, the core raises a copy request, which is synchronized into the ring
-domain and makes the ring side raise the request again with the shadow
-unchanged.
+once no beat is in flight or while the core is in reset, and then raises the
+acknowledge. After a core reset, the core raises a copy request, which is
+synchronized into the ring domain and makes the idle ring side raise the
+request again, with its pending table if it holds one and with the shadow
+unchanged otherwise.
 
 7 Sizes
 =======
@@ -309,8 +310,11 @@ written by the pin script into ``north_pin_order.txt`` beside the layout.
 The lane's tree is built from LVT buffers with its wires estimated on M5.
 Every SRAM clock pin has its own buffer, fed one level below the clock
 source, so that the banks are clocked 63 to 82 ps ahead of the registers
-that drive their inputs. Each macro input needs 55 ps of hold (50 ps and
-the 10% derate of its typical view) at every corner. Hung on the register
+that drive their inputs. The SRAMs have a typical view only (0.7 V, 25 C).
+It stands in for the slow and fast corners with its delays derated by 10%
+each way and its setup and hold checks raised by 10%, so each macro input
+needs 55 ps of setup and 55 ps of hold at every corner, and every figure
+that rests on the SRAMs is an estimate. Hung on the register
 tree's leaves, the macros took 2,864 hold buffers and still missed hold by
 1.5 ps. Clocked early, they took none, and the macro inputs keep more than
 120 ps of setup slack.
