@@ -3,16 +3,17 @@
 # ============================================================================
 
 ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RTL       ?= $(ROOT)/rtl
 BUILD     ?= $(ROOT)/build/ring_rtl
-SYNC_CELL ?= $(ROOT)/rtl/sync_cell.sv
+SYNC_CELL ?= $(RTL)/sync_cell.sv
 THREADS   ?= 2
 SEEDS     ?= 1 2 3 4
 
-SOURCES   := $(ROOT)/rtl/smu_pkg.sv \
+SOURCES   := $(RTL)/smu_pkg.sv \
              $(SYNC_CELL) \
-             $(ROOT)/rtl/reset_sync.sv \
-             $(ROOT)/rtl/ring_port.sv \
-             $(ROOT)/rtl/table_port.sv \
+             $(RTL)/reset_sync.sv \
+             $(RTL)/ring_port.sv \
+             $(RTL)/table_port.sv \
              $(ROOT)/tests/ring/ring_tb.sv
 
 # ============================================================================

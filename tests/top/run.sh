@@ -2,11 +2,16 @@
 # ============================================================================
 # run.sh -- build and run the top-level development bench
 # ============================================================================
+#
+# Usage: run.sh [seed ...]
+#   RTL=<folder>  RTL sources to build against (default: the repository's rtl/)
+#   OUT=<folder>  build and log folder (default: build/top_rtl/bench)
 
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/top_rtl/bench
+rtl=$(cd "${RTL:-$root/rtl}" && pwd)
+out=${OUT:-$root/build/top_rtl/bench}
 
 mkdir -p "$out"
 
@@ -14,8 +19,8 @@ mkdir -p "$out"
 verilator --binary --timing --assert -Wno-fatal -j 4 \
   --top-module top_tb -Mdir "$out" -o top_tb \
   "$root/tests/top/lint.vlt" \
-  "$root/rtl/smu_pkg.sv" \
-  $(ls "$root"/rtl/*.sv | grep -v smu_pkg.sv) \
+  "$rtl/smu_pkg.sv" \
+  $(ls "$rtl"/*.sv | grep -v smu_pkg.sv) \
   "$root/sim/fakeram7_64x256.sv" \
   "$root/sim/icg_cells.sv" \
   "$root/tests/top/top_tb.sv" > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }

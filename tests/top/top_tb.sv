@@ -161,7 +161,7 @@ module top_tb;
   task automatic fail(string what);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, what);
-    if (errors > 10) begin
+    if (errors > 40) begin
       $finish;
     end
   endtask
@@ -221,11 +221,14 @@ module top_tb;
     @(negedge core_clk);
     cycle++;
 
-    // The synchronized reset clears the unit at the edge after it rises
+    // The ports are low from the edge at which the domain enters reset
+    // (interface datasheet, sections 8 and 8.1); the synchronized reset
+    // clears the unit at the edge after it
+    if (core_in_reset && (issue_ready || result_valid || match_valid)) begin
+      fail($sformatf("issue_ready %b, result_valid %b, match_valid %b in reset",
+                     issue_ready, result_valid, match_valid));
+    end
     if (core_reset_acted) begin
-      if (issue_ready || result_valid || match_valid) begin
-        fail("issue_ready, result_valid or match_valid high in reset");
-      end
       ops.delete();
       running = 4'b0001;
     end
@@ -311,7 +314,7 @@ module top_tb;
     begin : hold_check
       static logic                 held_valid = 1'b0;
       static logic [BEAT_BITS-1:0] held_data;
-      if (held_valid && !core_reset_acted && (!result_valid || result_data !== held_data)) begin
+      if (held_valid && !core_in_reset && (!result_valid || result_data !== held_data)) begin
         fail("result_valid or result_data changed while result_ready was low");
       end
       held_valid = result_valid && !result_ready;
@@ -452,6 +455,163 @@ module top_tb;
     return make_op(kind, rnum_base + $urandom_range(7), $urandom_range(7), $urandom_range(7),
                    allow_continue ? 1'($urandom()) : 1'b0, 8'($urandom()), 1'($urandom()));
   endfunction
+
+  // ==========================================================================
+  // Reset cases
+  // ==========================================================================
+
+  localparam int PERM_REG  = 31;
+  localparam int PERM_BEAT = 5;
+
+  logic [BEAT_BITS-1:0] perm_data;
+
+  // Drive the core reset pin just after a core_clk edge. With the pin driven
+  // after edge e, it is sampled at e+1 and e+2, and the domain enters (or
+  // leaves) reset at e+2 (interface datasheet, section 8).
+  task automatic drive_core_reset(logic level);
+    @(posedge core_clk);
+    #(DRIVE_PS);
+    core_rst_n = level;
+  endtask
+
+  // Offer one operation to the idle unit; returns at the edge that accepts it
+  task automatic issue_now(logic [OP_BITS-1:0] word, string name);
+    @(negedge core_clk);
+    op_stream.push_back(word);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (!(issue_valid && issue_ready)) begin
+      fail($sformatf("%s: operation not accepted at the first edge it was offered at, check not made", name));
+    end
+    @(posedge core_clk);
+  endtask
+
+  // A permutation of the bytes 0 to 255: its CLASSIFY shows the whole table
+  function automatic logic [BEAT_BITS-1:0] permutation_beat();
+    logic [7:0] bytes [BEAT_BITS / 8];
+    logic [7:0] swap;
+    logic [BEAT_BITS-1:0] beat;
+    int i;
+    for (int j = 0; j < BEAT_BITS / 8; j++) begin
+      bytes[j] = 8'(j);
+    end
+    for (int j = BEAT_BITS / 8 - 1; j > 0; j--) begin
+      i        = $urandom_range(j);
+      swap     = bytes[i];
+      bytes[i] = bytes[j];
+      bytes[j] = swap;
+    end
+    for (int j = 0; j < BEAT_BITS / 8; j++) begin
+      beat[8*j +: 8] = bytes[j];
+    end
+    return beat;
+  endfunction
+
+  function automatic logic [BEAT_BITS-1:0] classify_beat(logic [BEAT_BITS-1:0] beat, table_t tbl);
+    logic [BEAT_BITS-1:0] out;
+    for (int j = 0; j < BEAT_BITS / 8; j++) begin
+      out[8*j +: 8] = {3'b000, class_bits(beat[8*j +: 8], tbl)};
+    end
+    return out;
+  endfunction
+
+  // True when a CLASSIFY of the permutation beat tells the table from every
+  // one in the list
+  function automatic bit distinct_table(table_t tbl, table_t list [$]);
+    foreach (list[i]) begin
+      if (classify_beat(perm_data, tbl) === classify_beat(perm_data, list[i])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A random table that a CLASSIFY tells from the ones in the list
+  function automatic table_t fresh_table(table_t list [$]);
+    table_t tbl;
+    do begin
+      for (int n = 0; n < TABLE_BYTES; n++) begin
+        tbl[n] = 8'($urandom());
+      end
+    end while (!distinct_table(tbl, list));
+    return tbl;
+  endfunction
+
+  // The table in the chain after two more shifts of x and y
+  function automatic table_t shifted_table(table_t tbl, logic [7:0] x, logic [7:0] y);
+    table_t out;
+    for (int n = 0; n < TABLE_BYTES - 2; n++) begin
+      out[n] = tbl[n + 2];
+    end
+    out[TABLE_BYTES - 2] = x;
+    out[TABLE_BYTES - 1] = y;
+    return out;
+  endfunction
+
+  // Ring: two more shifts, then copy the chain (an update while the handshake
+  // of the previous one runs)
+  task automatic ring_shift_update(logic [7:0] x, logic [7:0] y);
+    @(negedge ring_clk);
+    ring_in    = x;
+    ring_shift = 1'b1;
+    @(negedge ring_clk);
+    ring_in    = y;
+    @(negedge ring_clk);
+    ring_shift  = 1'b0;
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+  endtask
+
+  // Release the core reset with a CLASSIFY of the permutation beat offered
+  // from the release on, and result_ready high. The first operation accepted
+  // after a core reset uses the table that the ring side holds, the last
+  // update (interface datasheet, sections 7.2 and 8.1; crossings, section
+  // 5.2). The model expects that table; the line names the table used.
+  task automatic release_and_classify(string name, table_t tables [$], string names [$]);
+    logic [BEAT_BITS-1:0] seen;
+    int                   waited;
+    int                   accept_wait;
+    bit                   got;
+    string                used;
+    table_now     = tables[tables.size() - 1];
+    table_pending = 1'b0;
+    ready_mode    = 0;
+    op_stream.push_back(make_op(KIND_CLASSIFY, PERM_REG, PERM_BEAT, 0, 1'b0, 8'h00, 1'b0));
+    drive_core_reset(1'b1);
+    waited      = 0;
+    accept_wait = -1;
+    got         = 1'b0;
+    while (!got && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+      if (accept_wait < 0 && issue_valid && issue_ready) begin
+        accept_wait = waited;
+      end
+      if (accept_wait >= 0 && result_valid && result_ready) begin
+        seen = result_data;
+        got  = 1'b1;
+      end
+    end
+    if (!got) begin
+      fail($sformatf("reset_tables %s: no CLASSIFY result within %0d cycles of the release, check not made", name, waited));
+    end else begin
+      used = "none";
+      for (int i = 0; i < tables.size(); i++) begin
+        if (seen === classify_beat(perm_data, tables[i])) begin
+          used = names[i];
+        end
+      end
+      $display("phase reset_tables %s: CLASSIFY accepted %0d cycles after core_rst_n rose, used table %s, expected table %s",
+               name, accept_wait, used, names[names.size() - 1]);
+      if (used != names[names.size() - 1]) begin
+        fail($sformatf("reset_tables %s: first CLASSIFY after the release used table %s, expected table %s",
+                       name, used, names[names.size() - 1]));
+      end
+    end
+    drain();
+    wait_cycles(200);
+  endtask
 
   // ==========================================================================
   // Test program
@@ -620,6 +780,206 @@ module top_tb;
       op_stream.push_back(random_op(16, 1'b1, 1'b1));
     end
     end_phase("reset", 0.0, 1000);
+
+    // Reset entry with a result beat held and operations offered: from the
+    // edge at which the domain enters reset, issue_ready and result_valid
+    // are low, so no operation is accepted at the edge after it (interface
+    // datasheet, sections 3.1, 8 and 8.1)
+    start_phase("reset_entry");
+    ready_mode = 2;
+    wait_cycles($urandom_range(20));
+    op_stream.push_back(make_op(KIND_STORE, 16 + $urandom_range(15), 0, 7, 1'b0, 8'h00, 1'b0));
+    wait_cycles(30 + $urandom_range(10));
+    begin
+      logic ports_pre [3];
+      logic ports_post [4];
+      // After edge e: one-beat STOREs offered from here on, and the pin low
+      @(posedge core_clk);
+      for (int n = 0; n < 4; n++) begin
+        op_stream.push_back(make_op(KIND_STORE, 16 + $urandom_range(15), $urandom_range(7), 0, 1'b0, 8'h00, 1'b0));
+      end
+      #(DRIVE_PS);
+      core_rst_n = 1'b0;
+      @(posedge core_clk);         // e+1
+      @(negedge core_clk);
+      ports_pre = '{issue_valid, issue_ready, result_valid};
+      @(posedge core_clk);         // e+2: the domain enters reset
+      @(negedge core_clk);
+      ports_post = '{issue_valid, issue_ready, result_valid, match_valid};
+      $display("phase reset_entry: before the entry edge issue_valid %b issue_ready %b result_valid %b; after it issue_valid %b issue_ready %b result_valid %b match_valid %b",
+               ports_pre[0], ports_pre[1], ports_pre[2], ports_post[0], ports_post[1], ports_post[2], ports_post[3]);
+      if (!(ports_pre[0] && ports_pre[1] && ports_pre[2])) begin
+        fail("reset_entry: no operation offered with issue_ready and result_valid high before the entry edge, check not made");
+      end
+      if (ports_post[0] !== 1'b1) begin
+        fail("reset_entry: no operation offered at the edge after the entry edge, check not made");
+      end
+      if (ports_post[1] !== 1'b0 || ports_post[2] !== 1'b0 || ports_post[3] !== 1'b0) begin
+        fail($sformatf("reset_entry: issue_ready %b, result_valid %b, match_valid %b in the cycle after the entry edge",
+                       ports_post[1], ports_post[2], ports_post[3]));
+      end
+      if (ports_post[0] && ports_post[1]) begin
+        fail("reset_entry: operation accepted at the edge after the entry edge");
+      end
+    end
+    wait_cycles(20);
+    ready_mode = 0;
+    drive_core_reset(1'b1);
+    wait (issue_ready === 1'b1);
+    end_phase("reset_entry", 0.0, 1000);
+
+    // Reset entry as an operation's last beat passes the lanes: the
+    // match_valid pulse of a FIND, timed out of reset, is placed in the
+    // cycles after the edges before, at and after the entry edge
+    start_phase("reset_entry_match");
+    begin
+      logic [OP_BITS-1:0] find_word;
+      int                 latency;
+      logic               seen [1:3];
+      find_word = make_op(KIND_FIND, 16 + $urandom_range(15), $urandom_range(7), 0, 1'b0, 8'($urandom()), 1'b0);
+      latency = 0;
+      issue_now(find_word, "reset_entry_match");
+      @(negedge core_clk);
+      while (!match_valid && latency < 40) begin
+        @(negedge core_clk);
+        latency++;
+      end
+      if (!match_valid) begin
+        fail("reset_entry_match: no match_valid pulse for a FIND, check not made");
+      end
+      $display("phase reset_entry_match: match_valid in the cycle after edge a+%0d for a FIND accepted at edge a", latency);
+      drain();
+      for (int k = 1; k <= 3; k++) begin
+        issue_now(find_word, "reset_entry_match");   // at edge a
+        repeat (latency - k) @(posedge core_clk);
+        #(DRIVE_PS);
+        core_rst_n = 1'b0;                        // after edge e = a + latency - k
+        for (int m = 1; m <= 3; m++) begin
+          @(posedge core_clk);
+          @(negedge core_clk);
+          seen[m] = match_valid;
+        end
+        $display("phase reset_entry_match: pulse due after e+%0d: match_valid %b %b %b in the cycles after e+1, e+2, e+3",
+                 k, seen[1], seen[2], seen[3]);
+        if (k == 1 && seen[1] !== 1'b1) begin
+          fail("reset_entry_match: the pulse due before the entry edge did not come, check not made");
+        end
+        if (seen[2] !== 1'b0 || seen[3] !== 1'b0) begin
+          fail($sformatf("reset_entry_match: match_valid %b %b in the cycles after the entry edge e+2 and e+3 (pulse due after e+%0d)",
+                         seen[2], seen[3], k));
+        end
+        wait_cycles(10);
+        drive_core_reset(1'b1);
+        wait (issue_ready === 1'b1);
+        drain();
+      end
+    end
+    end_phase("reset_entry_match", 0.0, 1000);
+
+    // Table updates while the core is held in reset: the first operation
+    // after the release uses the last one (interface datasheet, sections 7.2
+    // and 8.1; crossings, section 5.2)
+    start_phase("reset_tables");
+    perm_data = permutation_beat();
+    load_stream.push_back(load_entry(PERM_REG, PERM_BEAT, perm_data));
+    drain();
+    begin
+      table_t tables [$];
+      string  names [$];
+      logic [7:0] x;
+      logic [7:0] y;
+
+      // Two updates in one reset, held 300 cycles past the second. Random
+      // gaps before each case and in each hold make the seeds meet the ring
+      // edges at different core phases.
+      wait_cycles($urandom_range(20));
+      tables = '{table_now};
+      names  = '{"held"};
+      tables.push_back(fresh_table(tables)); names.push_back("A");
+      tables.push_back(fresh_table(tables)); names.push_back("B");
+      drive_core_reset(1'b0);
+      wait_cycles(2);
+      ring_load(tables[1]);
+      repeat (5) @(negedge ring_clk);
+      ring_load(tables[2]);
+      wait_cycles(300 + $urandom_range(20));
+      release_and_classify("two_updates", tables, names);
+
+      // Three updates in one reset; the third, two shifts after the second,
+      // falls in the second's handshake
+      wait_cycles($urandom_range(20));
+      tables = '{table_now};
+      names  = '{"held"};
+      tables.push_back(fresh_table(tables)); names.push_back("A");
+      tables.push_back(fresh_table(tables)); names.push_back("B");
+      do begin
+        x = 8'($urandom());
+        y = 8'($urandom());
+      end while (!distinct_table(shifted_table(tables[2], x, y), tables));
+      tables.push_back(shifted_table(tables[2], x, y)); names.push_back("C");
+      drive_core_reset(1'b0);
+      wait_cycles(2);
+      ring_load(tables[1]);
+      repeat (5) @(negedge ring_clk);
+      ring_load(tables[2]);
+      ring_shift_update(x, y);
+      wait_cycles(300 + $urandom_range(20));
+      release_and_classify("three_updates", tables, names);
+
+      // One update in the reset, after a request that waits for beats in
+      // flight: result_ready low, six eight-beat operations, table A loaded,
+      // the reset four ring cycles later, and the shifts of table B from ten
+      // core cycles into it, then its update
+      wait_cycles($urandom_range(20));
+      tables = '{table_now};
+      names  = '{"held"};
+      tables.push_back(fresh_table(tables)); names.push_back("A");
+      tables.push_back(fresh_table(tables)); names.push_back("B");
+      ready_mode = 2;
+      for (int n = 0; n < 6; n++) begin
+        op_stream.push_back(make_op(KIND_CLASSIFY, 16 + n, 0, 7, 1'b0, 8'h00, 1'b0));
+      end
+      wait_cycles(30);
+      ring_load(tables[1]);
+      repeat (4) @(negedge ring_clk);
+      // Precondition: beats in flight and table A waiting (crossings,
+      // section 3.2)
+      if (!(result_valid === 1'b1 && dut.table_waiting === 1'b1)) begin
+        fail($sformatf("reset_tables in_flight: result_valid %b, table waiting %b before the reset, check not made",
+                       result_valid, dut.table_waiting));
+      end
+      drive_core_reset(1'b0);
+      wait_cycles(2 + 10);
+      op_stream.delete();
+      ring_load(tables[2]);
+      wait_cycles(300 + $urandom_range(20));
+      release_and_classify("in_flight", tables, names);
+
+      // A second reset soon after the release of one with two updates, and
+      // two more updates in the second
+      wait_cycles($urandom_range(20));
+      tables = '{table_now};
+      names  = '{"held"};
+      for (int n = 1; n <= 4; n++) begin
+        tables.push_back(fresh_table(tables)); names.push_back($sformatf("T%0d", n));
+      end
+      drive_core_reset(1'b0);
+      wait_cycles(2);
+      ring_load(tables[1]);
+      repeat (5) @(negedge ring_clk);
+      ring_load(tables[2]);
+      wait_cycles(300 + $urandom_range(20));
+      drive_core_reset(1'b1);
+      wait_cycles(10);
+      drive_core_reset(1'b0);
+      wait_cycles(2);
+      ring_load(tables[3]);
+      repeat (5) @(negedge ring_clk);
+      ring_load(tables[4]);
+      wait_cycles(300 + $urandom_range(20));
+      release_and_classify("second_reset", tables, names);
+    end
+    end_phase("reset_tables", 0.0, 1000);
 
     if (errors == 0) begin
       $display("BENCH PASS");
