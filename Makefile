@@ -40,6 +40,26 @@ $(PLATFORM_DONE): $(PLATFORM_STAMP)
 	bash flow/setup_platform.sh $(PLATFORM_DIR)
 	touch $@
 
+# Timing libraries of the project's own STA sessions
+# The kit's clock-gate cells carry a condition on their clock arc that stops
+# the clock while the test enable is held at 1, so in mode shift every
+# register behind a gate would go unclocked. The sessions read copies of the
+# sequential libraries without it (STA_LIB_DIR); the rest are links.
+STA_LIBS         := build/sta_libs
+
+$(STA_LIBS)/copied: $(PLATFORM_DONE)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	for lib in $(abspath $(PLATFORM_DIR))/lib/NLDM/*; do ln -s $$lib $(@D)/; done
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_*.lib; do \
+	  rm $(@D)/$$(basename $$lib); \
+	  sed 's/^\([[:space:]]*\)when : "(ENA) + (!ENA \* SE)";/\1/' $$lib > $(@D)/$$(basename $$lib); \
+	done
+	@edited=$$(grep -l 'ICGx1_ASAP7' $(@D)/asap7sc7p5t_SEQ_*_nldm_*.lib | wc -l); \
+	left=$$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $(@D)/asap7sc7p5t_SEQ_*_nldm_*.lib | awk -F: '{n += $$2} END {print n}'); \
+	if [ $$edited -eq 0 ] || [ $$left -ne 0 ]; then \
+	  echo "FAIL: $$edited sequential libraries with clock gates, $$left conditions left"; exit 1; fi
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Speed grades
 # ----------------------------------------------------------------------------
@@ -573,7 +593,7 @@ FLAT_TOP_RESULTS  ?= build/string_match_unit/results/asap7/string_match_unit/bas
 FLAT_LANE_RESULTS ?= $(LANE_RESULTS)
 FLAT_TOP_SPEF     ?= $(HANDOFF_DIR)/string_match_unit.spef
 FLAT_LANE_SPEF    ?= $(HANDOFF_LANE)/$(LANE).spef
-FLAT_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+FLAT_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) STA_LIB_DIR=$(abspath $(STA_LIBS)) \
                      TOP_NETLIST=$(abspath $(FLAT_TOP_RESULTS))/6_final.v \
                      TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
                      LANE_NETLIST=$(abspath $(FLAT_LANE_RESULTS))/6_final.v \
@@ -589,7 +609,7 @@ endef
 # ----------------------------------------------------------------------------
 # Setup and hold, both modes, slow and fast corners
 # ----------------------------------------------------------------------------
-flat-timing: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(foreach mode,$(FLAT_MODES),$(HANDOFF_DIR)/string_match_unit$(SUFFIX).$(mode).sdc)
+flat-timing: $(STA_LIBS)/copied $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(foreach mode,$(FLAT_MODES),$(HANDOFF_DIR)/string_match_unit$(SUFFIX).$(mode).sdc)
 	@mkdir -p $(FLAT_DIR)
 	@sessions=0; failed=0; \
 	for mode in $(FLAT_MODES); do \
@@ -611,7 +631,7 @@ flat-timing: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(foreach mode,$(FLAT_MODES),$(H
 # ----------------------------------------------------------------------------
 # Clock insertion and skew, lane alone and the flat top, mode func
 # ----------------------------------------------------------------------------
-clock-skew: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
+clock-skew: $(STA_LIBS)/copied $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)
 	@mkdir -p $(FLAT_DIR)
 	@sessions=0; failed=0; \
 	for level in lane top; do \
@@ -658,7 +678,8 @@ CENSUS_TOP_SPEF     ?= $(FLAT_TOP_SPEF)
 CENSUS_LANE_SPEF    ?= $(FLAT_LANE_SPEF)
 CENSUS_SDC_DIR      ?= $(HANDOFF_DIR)
 CENSUS_LANE_VIEWS   ?= $(HANDOFF_LANE)
-CENSUS_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) LANE_COUNT=$(TOP_LANE_COUNT) \
+CENSUS_INPUTS        = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) STA_LIB_DIR=$(abspath $(STA_LIBS)) \
+                       LANE_COUNT=$(TOP_LANE_COUNT) \
                        TOP_NETLIST=$(abspath $(CENSUS_TOP_RESULTS))/6_final.v \
                        TOP_SPEF=$(abspath $(CENSUS_TOP_SPEF)) \
                        LANE_NETLIST=$(abspath $(CENSUS_LANE_RESULTS))/6_final.v \
@@ -670,7 +691,7 @@ CENSUS_SESSION_LIST  = $(foreach corner,$(CENSUS_CORNERS),\
                          $(foreach mode,$(if $(filter fast,$(corner)),$(CENSUS_MODES),func),top:$(corner):$(mode))) \
                        $(foreach mode,$(CENSUS_MODES),lane:fast:$(mode))
 
-hold-census: $(CENSUS_TOP_SPEF) $(CENSUS_LANE_SPEF) $(sort $(CENSUS_TOP_SDCS))
+hold-census: $(STA_LIBS)/copied $(CENSUS_TOP_SPEF) $(CENSUS_LANE_SPEF) $(sort $(CENSUS_TOP_SDCS))
 	@mkdir -p $(CENSUS_DIR)
 	@running=0; \
 	for session in $(CENSUS_SESSION_LIST); do \
@@ -718,12 +739,12 @@ HOLD_BUDGET_THREADS  := 2
 HOLD_BUDGET_SESSIONS := 2
 HOLD_BUDGET_CORNERS  ?= slow typical fast
 HOLD_BUDGET_MARGIN    = $(shell sed -n 's/^export ROUTED_HOLD_MARGIN *= *//p' flow/string_match_unit/config.mk)
-HOLD_BUDGET_LANE      = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+HOLD_BUDGET_LANE      = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) STA_LIB_DIR=$(abspath $(STA_LIBS)) \
                         LANE_NETLIST=$(abspath $(HANDOFF_LANE))/$(LANE).v \
                         LANE_SPEF=$(abspath $(HANDOFF_LANE))/$(LANE).spef
 
 # The lane side reads the hand-off set's lane netlist and parasitics
-lane-hold-budgets: handoff
+lane-hold-budgets: handoff $(STA_LIBS)/copied
 	@mkdir -p $(HOLD_BUDGET_DIR)
 	@running=0; \
 	for side in flat lane; do \

@@ -126,6 +126,16 @@ if {$side eq "lane"} {
 # parts from the capturing lane's clock, so pessimism removal must be on.
 set sta_crpr_enabled 1
 set sta_crpr_mode    same_pin
+
+# A register that the mode leaves untimed would show no hold path
+source [file join [file dirname [info script]] .. flow common check_clocked.tcl]
+set untimed      [untimed_registers]
+if {[llength $untimed]} {
+  puts "FAIL: [llength $untimed] registers untimed in mode $mode, first [lrange $untimed 0 4]"
+  puts "HOLD BUDGET FAIL $session: registers untimed"
+  exit 1
+}
+puts "Registers timed: [llength [all_registers -edge_triggered -cells]]"
 puts "Read and linked in [expr {[clock seconds] - $started}] s, pessimism removal $sta_crpr_mode"
 
 # ============================================================================

@@ -93,6 +93,16 @@ if {$bank_derates == 0} {
   puts "FLAT FAIL $session: bank derate missing"
   exit 1
 }
+
+# A register that the mode leaves untimed would pass unseen
+source [file join [file dirname [info script]] .. flow common check_clocked.tcl]
+set untimed      [untimed_registers]
+if {[llength $untimed]} {
+  puts "FAIL: [llength $untimed] registers untimed in mode $mode, first [lrange $untimed 0 4]"
+  puts "FLAT FAIL $session: registers untimed"
+  exit 1
+}
+puts "Registers timed: [llength [all_registers -edge_triggered -cells]]"
 puts "Read and linked in [expr {[clock seconds] - $started}] s"
 
 # ============================================================================

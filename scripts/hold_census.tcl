@@ -100,6 +100,16 @@ if {$bank_derates == 0} {
   exit 1
 }
 
+# A register that the mode leaves untimed would show no hold path
+source [file join $flow_dir common check_clocked.tcl]
+set untimed      [untimed_registers]
+if {[llength $untimed]} {
+  puts "FAIL: [llength $untimed] registers untimed in mode $mode, first [lrange $untimed 0 4]"
+  puts "CENSUS FAIL $session: registers untimed"
+  exit 1
+}
+puts "Registers timed: [llength [all_registers -edge_triggered -cells]]"
+
 # The arrival properties below need a timed graph: this call times it.
 set setup_wns    [worst_slack -max]
 set hold_wns     [worst_slack -min]

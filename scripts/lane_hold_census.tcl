@@ -63,6 +63,16 @@ if {[llength $unannotated]} {
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
+
+# A register that the mode leaves untimed would show no hold path
+source [file join $script_dir .. flow common check_clocked.tcl]
+set untimed      [untimed_registers]
+if {[llength $untimed]} {
+  puts "FAIL: [llength $untimed] registers untimed in mode $mode, first [lrange $untimed 0 4]"
+  puts "CENSUS FAIL $session: registers untimed"
+  exit 1
+}
+puts "Registers timed: [llength [all_registers -edge_triggered -cells]]"
 set hold_wns     [worst_slack -min]
 puts [format "Lane alone, corner %s, mode %s, %s, read and timed in %d s, hold WNS %.1f ps" \
   $corner $mode [file tail $::env(LANE_SDC)] [expr {[clock seconds] - $started}] $hold_wns]

@@ -3,6 +3,13 @@
 # ============================================================================
 
 set lib_dir      $::env(PLATFORM_DIR)/lib/NLDM
+
+# The kit's clock-gate cells stop the clock while the test enable is held at
+# 1, so in mode shift every register behind a gate goes unclocked. STA_LIB_DIR
+# holds run-time copies of the libraries without that condition.
+if {[info exists ::env(STA_LIB_DIR)]} {
+  set lib_dir    $::env(STA_LIB_DIR)
+}
 set lib_corner   [dict get {slow SS typical TT fast FF} $::env(REPORT_CORNER)]
 
 # The platform's own dates: the kit also ships a newer SIMPLE RVT FF view,

@@ -44,6 +44,7 @@ proc register_of {pin_name} {
 
 proc load_timing {} {
   source [file join [file dirname [file dirname [file normalize [info script]]]] common read_corner.tcl]
+  source [file join [file dirname [file dirname [file normalize [info script]]]] common check_clocked.tcl]
   read_liberty $::env(LANE_VIEW_DIR)/match_lane_$::env(REPORT_CORNER).lib
   read_db $::env(STAGE_ODB)
   read_spef $::env(ECO_SPEF)
@@ -54,6 +55,10 @@ proc read_mode {sdc} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  set untimed [untimed_registers]
+  if {[llength $untimed]} {
+    utl::error FLW 988 "[llength $untimed] registers untimed under [file tail $sdc], first [lindex $untimed 0]."
+  }
 }
 
 # Worst slack of the paths to (or from) a pin, or "" where none is timed

@@ -223,7 +223,8 @@ TOP_ECO_SDCS     := $(foreach grade,$(GRADES),$(foreach mode,func shift,\
                       constraints/$(TOP)$(call grade_suffix,$(grade)).$(mode).sdc))
 TOP_ECO_DIR      := $(TOP_DIR)/eco
 eco_timing_env    = ECO_SDCS="$(abspath $(TOP_ECO_SDCS))" LANE_VIEW_DIR=$(abspath $(LANE_VIEWS)) \
-                    PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) ECO_SKEW_AIM=$(TOP_SKEW_AIM) \
+                    PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) STA_LIB_DIR=$(abspath $(STA_LIBS)) \
+                    ECO_SKEW_AIM=$(TOP_SKEW_AIM) \
                     ECO_SKEW_CELL=$(TOP_SKEW_CELL) ECO_SKEW_SLOW=$(TOP_SKEW_SLOW) ECO_SKEW_FAST=$(TOP_SKEW_FAST) \
                     ECO_HOLD_AIM=$(TOP_HOLD_AIM) ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" \
                     ECO_FAST_SURVEY=$(abspath $(TOP_ECO_DIR))/survey_fast.tcl \
@@ -231,14 +232,15 @@ eco_timing_env    = ECO_SDCS="$(abspath $(TOP_ECO_SDCS))" LANE_VIEW_DIR=$(abspat
                     $(foreach var,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
                       $(var)=$(shell sed -n 's/^export $(var) *= *//p' $(TOP_CONFIG)))
 
-$(TOP_STAMPS)/eco_timing.sum: flow/$(TOP)/eco_timing.tcl $(TOP_ECO_SDCS) FORCE
+$(TOP_STAMPS)/eco_timing.sum: flow/$(TOP)/eco_timing.tcl flow/common/read_corner.tcl flow/common/check_clocked.tcl \
+                              $(TOP_ECO_SDCS) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "skew $(TOP_SKEW_AIM) $(TOP_SKEW_CELL) $(TOP_SKEW_SLOW) $(TOP_SKEW_FAST)"; \
 	  echo "hold $(TOP_HOLD_AIM) $(TOP_HOLD_CELLS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_RESULTS)/5_5_eco_timing.odb: $(TOP_RESULTS)/5_4_eco_grade.odb $(TOP_RESULTS)/5_4_eco_grade.hs.spef \
-                                   $(TOP_STAMPS)/eco_timing.sum
+                                   $(TOP_STAMPS)/eco_timing.sum | $(STA_LIBS)/copied
 	@mkdir -p $(TOP_ECO_DIR)
 	$(eco_timing_env) ECO_STEP=survey REPORT_CORNER=fast STAGE_ODB=$(abspath $<) \
 	ECO_SPEF=$(abspath $(TOP_RESULTS)/5_4_eco_grade.hs.spef) ECO_SURVEY=$(abspath $(TOP_ECO_DIR))/survey_fast.tcl \
@@ -450,20 +452,9 @@ $(HANDOFF_LANE)/match_lane%.sdc: constraints/match_lane%.sdc $(HANDOFF_LANE)/mat
 # Hand-off timing, from the set alone
 # ----------------------------------------------------------------------------
 # One STA session a level, mode and corner, each compared with the level's
-# sign-off run. The kit's clock-gate cells carry a condition on their clock
-# arc that stops the clock when the test enable is held at 1 (shift mode),
-# so the sessions read copies of the sequential libraries without it.
+# sign-off run, on the libraries of the project's STA sessions (STA_LIBS).
 HANDOFF_STA_DIR  := build/handoff_sta
-HANDOFF_LIBS     := $(HANDOFF_STA_DIR)/libs
-
-$(HANDOFF_LIBS)/copied: $(PLATFORM_DONE)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	for lib in $(abspath $(PLATFORM_DIR))/lib/NLDM/*; do ln -s $$lib $(@D)/; done
-	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_*.lib; do \
-	  rm $(@D)/$$(basename $$lib); \
-	  sed 's/^\([[:space:]]*\)when : "(ENA) + (!ENA \* SE)";/\1/' $$lib > $(@D)/$$(basename $$lib); \
-	done
-	touch $@
+HANDOFF_LIBS     := $(STA_LIBS)
 
 handoff-sta: handoff $(HANDOFF_LIBS)/copied
 	@status=0; \
