@@ -10,6 +10,10 @@ module ring_tb;
   localparam real CORE_PERIOD = 0.937;
   localparam real RING_PERIOD = 10.0;
 
+  // An operation accepted this long after the edge that samples an update
+  // uses that table or a later one (interface datasheet, section 7.2).
+  localparam real UPDATE_BOUND = 40.0 * CORE_PERIOD + 6.0 * RING_PERIOD;
+
   // ==========================================================================
   // Clocks, reset pins and design
   // ==========================================================================
@@ -104,8 +108,8 @@ module ring_tb;
   // Sequencer model
   // ==========================================================================
 
-  // Operations start only while no table waits; the take waits for the
-  // operation in flight, as the beat sequencer does.
+  // Operations start only while the table is valid and no table waits; the
+  // take waits for the operation in flight, as the beat sequencer does.
   int   busy       = 0;
   int   busy_max   = 16;
   logic take_block = 1'b0;
@@ -115,7 +119,7 @@ module ring_tb;
       busy <= 0;
     end else if (busy != 0) begin
       busy <= busy - 1;
-    end else if (!table_waiting && random_range(0, 3) == 0) begin
+    end else if (table_valid && !table_waiting && random_range(0, 3) == 0) begin
       busy <= int'(random_range(1, busy_max));
     end
   end
@@ -131,6 +135,8 @@ module ring_tb;
   logic                  expect_exact = 1'b0;
   logic [TABLE_BITS-1:0] sent[$];
   realtime               shadow_time  = -100.0;
+  logic [TABLE_BITS-1:0] update_tables[$];
+  realtime               update_times[$];
 
   always @(posedge ring_clk) begin
     realtime               edge_time;
@@ -162,14 +168,24 @@ module ring_tb;
       if (pre_class !== expect_table) begin
         expect_exact = 1'b0;
       end
+      update_tables.delete();
+      update_times.delete();
     end else begin
       if (pre_update) begin
         expect_table = model_chain;
         expect_exact = 1'b1;
+        update_tables.push_back(model_chain);
+        update_times.push_back(edge_time);
       end
       if (pre_shift) begin
         model_chain = {pre_in, model_chain[TABLE_BITS-1:8]};
       end
+    end
+
+    // Only the newest update past the bound can still be required.
+    while (update_times.size() > 1 && edge_time - update_times[1] >= UPDATE_BOUND) begin
+      void'(update_tables.pop_front());
+      void'(update_times.pop_front());
     end
 
     if (ring_out !== (ring_rst ? 8'h00 : model_chain[7:0])) begin
@@ -196,46 +212,119 @@ module ring_tb;
   // Core domain checks
   // ==========================================================================
 
-  int captures = 0;
+  int   captures          = 0;
+  int   captures_in_reset = 0;
+  logic core_known        = 1'b0;
+  logic model_loaded      = 1'b0;
+  logic expect_copy       = 1'b0;
+  logic request_last      = 1'b0;
+  logic take_missed       = 1'b0;
+
+  function automatic logic newest_update(input realtime now, input logic [TABLE_BITS-1:0] table_bits);
+    int required = -1;
+    foreach (update_times[i]) begin
+      if (now - update_times[i] >= UPDATE_BOUND) begin
+        required = i;
+      end
+    end
+    if (required < 0) begin
+      return 1'b1;
+    end
+    for (int i = required; i < update_tables.size(); i++) begin
+      if (update_tables[i] === table_bits) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   always @(posedge core_clk) begin
     realtime               edge_time;
     logic                  pre_rst;
     logic                  pre_ack;
+    logic                  pre_req;
     logic                  pre_waiting;
     logic                  pre_take;
     logic [TABLE_BITS-1:0] pre_shadow;
     logic [TABLE_BITS-1:0] pre_class;
+    logic                  take;
+    logic                  loaded_before;
 
     edge_time   = $realtime;
     pre_rst     = core_rst;
     pre_ack     = table_ack;
+    pre_req     = table_req;
     pre_waiting = table_waiting;
     pre_take    = table_take;
     pre_shadow  = shadow;
     pre_class   = class_table;
     #0.1;
 
+    // Take and acknowledge
+    take = pre_waiting && (pre_take || pre_rst);
     if (table_ack && !pre_ack) begin
       captures++;
-      if (!(pre_waiting && pre_take && !pre_rst)) begin
-        fail("core", "acknowledge raised without a take");
+      if (pre_rst) begin
+        captures_in_reset++;
       end
+    end
+    if (take && !table_ack) begin
+      if (!take_missed) begin
+        fail("core", pre_rst ? "waiting table not taken in core reset" : "waiting table not taken");
+      end
+    end else if (take) begin
       if (class_table !== pre_shadow) begin
         fail("core", "class table is not the shadow");
       end
       if (edge_time - shadow_time < 2.0 * CORE_PERIOD) begin
         fail("core", $sformatf("shadow captured %0.3f ns after it changed", edge_time - shadow_time));
       end
-    end else if (class_table !== pre_class) begin
-      fail("core", "class table written without a take");
+    end else begin
+      if (table_ack && !pre_ack) begin
+        fail("core", "acknowledge raised without a take");
+      end
+      if (class_table !== pre_class) begin
+        fail("core", "class table written without a take");
+      end
+    end
+    take_missed = take && !table_ack;
+
+    // The ring side raises no request before it sees the acknowledge low,
+    // so the request stays low from the edge before the acknowledge falls.
+    if (pre_ack === 1'b1 && table_ack === 1'b0 && (pre_req || request_last)) begin
+      fail("core", "acknowledge cleared while the request is high");
+    end
+    request_last = pre_req;
+
+    // Copy request and loaded
+    if (pre_rst === 1'b1) begin
+      core_known = 1'b1;
+    end
+    loaded_before = model_loaded;
+    if (pre_rst) begin
+      expect_copy  = 1'b0;
+      model_loaded = 1'b0;
+    end else if (take) begin
+      expect_copy  = 1'b0;
+      model_loaded = 1'b1;
+    end else if (!model_loaded) begin
+      expect_copy  = 1'b1;
     end
 
     if (pre_rst && copy_req) begin
       fail("core", "copy request high in core reset");
+    end else if (core_known && copy_req !== expect_copy) begin
+      fail("core", $sformatf("copy request %b, expected %b", copy_req, expect_copy));
     end
     if (core_rst && table_valid) begin
       fail("core", "table valid in core reset");
+    end else if (core_known && table_valid !== (model_loaded && !core_rst)) begin
+      fail("core", $sformatf("table valid %b, expected %b", table_valid, model_loaded && !core_rst));
+    end
+
+    // First table after a core reset
+    if (core_known && take && !pre_rst && !loaded_before && !newest_update(edge_time, class_table)) begin
+      fail("core", "first table after the core reset is older than the last update");
     end
   end
 
@@ -267,6 +356,22 @@ module ring_tb;
   task automatic ring_align();
     @(posedge ring_clk);
     #1;
+  endtask
+
+  // Changed between core edges, so that every monitor sees one value
+  task automatic hold_take(input logic value);
+    @(negedge core_clk);
+    take_block = value;
+  endtask
+
+  task automatic enter_core_reset();
+    core_rst_n = 1'b0;
+    while (!core_rst) ring_cycle(8'h00, 1'b0, 1'b0);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+    #0.2;
   endtask
 
   task automatic pulse_core_reset(input int unsigned delay_ps, input int unsigned width_ps);
@@ -324,6 +429,37 @@ module ring_tb;
     end
   endtask
 
+  // The table at the edge that raises table_valid after a core reset
+  task automatic first_table(input string name, input logic [TABLE_BITS-1:0] table_bits);
+    int cycles = 0;
+    while (!table_valid && cycles < 2000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (!table_valid) begin
+      fail(name, "table valid not raised after the core reset");
+    end else if (class_table !== table_bits) begin
+      fail(name, $sformatf("first table after the core reset %h, expected %h", class_table, table_bits));
+    end
+  endtask
+
+  // Handshakes of a core reset ended, newest table taken in it
+  task automatic check_in_reset(input string name, input logic [TABLE_BITS-1:0] table_bits,
+                                input int captures_before);
+    if (!core_rst) begin
+      fail(name, "core out of reset too early");
+    end
+    if (captures_in_reset == captures_before) begin
+      fail(name, "no table taken in the core reset");
+    end
+    if (table_req || table_ack) begin
+      fail(name, $sformatf("handshake not ended in the core reset: request %b ack %b", table_req, table_ack));
+    end
+    if (class_table !== table_bits) begin
+      fail(name, "class table in the core reset is not the newest update");
+    end
+  endtask
+
   task automatic case_result(input string name, input int errors_before);
     if (errors == errors_before) begin
       cases_passed++;
@@ -376,7 +512,7 @@ module ring_tb;
     logic [TABLE_BITS-1:0] table_a = random_table();
     logic [TABLE_BITS-1:0] table_b = random_table();
     int                    errors_before = errors;
-    take_block = 1'b1;
+    hold_take(1'b1);
     load_table(table_a);
     repeat (6) ring_cycle(8'h00, 1'b0, 1'b0);
     if (!table_req || !table_waiting) begin
@@ -387,12 +523,12 @@ module ring_tb;
     for (int n = 0; n < 6; n++) begin
       ring_cycle(8'(random_range(0, 255)), 1'b1, 1'b1);
     end
-    take_block = 1'b0;
+    hold_take(1'b0);
     settle("back_to_back");
-    take_block = 1'b1;
+    hold_take(1'b1);
     load_table(table_b);
     repeat (4) ring_cycle(8'(random_range(0, 255)), 1'b1, 1'b1);
-    take_block = 1'b0;
+    hold_take(1'b0);
     for (int n = 0; n < 40; n++) begin
       ring_cycle(8'(random_range(0, 255)), 1'b1, 1'b1);
     end
@@ -417,11 +553,11 @@ module ring_tb;
     int errors_before = errors;
     for (int i = 0; i < 8; i++) begin
       logic request_before;
-      take_block = 1'b1;
+      hold_take(1'b1);
       load_table(random_table());
       while (!table_req) ring_cycle(8'h00, 1'b0, 1'b0);
       ring_cycle(8'(random_range(0, 255)), 1'b1, 1'b1);
-      take_block = 1'b0;
+      hold_take(1'b0);
       do begin
         request_before = table_req;
         ring_cycle(8'(random_range(0, 255)), 1'b1, 1'b1);
@@ -513,38 +649,136 @@ module ring_tb;
     case_result("update_in_ring_reset", errors_before);
   endtask
 
-  // A table sent during a long core reset is taken after it
+  // A table sent in a long core reset is taken in it and copied after it;
+  // the sequencer holds off the take throughout
   task automatic case_update_in_core_reset();
     logic [TABLE_BITS-1:0] table_a = random_table();
     int                    errors_before = errors;
-    core_rst_n = 1'b0;
+    int                    captures_before;
+    hold_take(1'b1);
+    enter_core_reset();
+    captures_before = captures_in_reset;
     load_table(table_a);
     repeat (10) ring_cycle(8'h00, 1'b0, 1'b0);
-    if (!table_req || table_ack) begin
-      fail("update_in_core_reset", "request not waiting through the core reset");
-    end
+    check_in_reset("update_in_core_reset", table_a, captures_before);
+    core_cycles(300);
     core_rst_n = 1'b1;
-    settle("update_in_core_reset");
-    if (class_table !== table_a) begin
-      fail("update_in_core_reset", "class table is not the table sent");
+    hold_take(1'b0);
+    captures_before = captures;
+    first_table("update_in_core_reset", table_a);
+    if (captures == captures_before) begin
+      fail("update_in_core_reset", "no copy taken after the core reset");
     end
+    settle("update_in_core_reset");
     case_result("update_in_core_reset", errors_before);
   endtask
 
-  // A core reset alone reloads the table by a copy
-  task automatic case_core_reset_copy();
+  // Two or three updates in one long core reset, some during the previous
+  // handshake; in odd rounds a second reset 10 cycles after the release
+  // brings two more
+  task automatic case_updates_in_core_reset();
     int errors_before = errors;
-    int captures_before;
+    for (int i = 0; i < 8; i++) begin
+      logic [TABLE_BITS-1:0] chain = random_table();
+      logic [7:0]            data;
+      int                    updates;
+      int unsigned           shifts;
+      int                    captures_before;
+      shift_table(chain);
+      enter_core_reset();
+      for (int round = 0; round < ((i % 2 == 1) ? 2 : 1); round++) begin
+        if (round == 1) begin
+          core_rst_n = 1'b1;
+          while (core_rst) core_cycles(1);
+          core_cycles(10);
+          enter_core_reset();
+        end
+        captures_before = captures_in_reset;
+        updates = (round == 0) ? int'(random_range(2, 3)) : 2;
+        for (int n = 0; n < updates; n++) begin
+          if (round == 1 || n > 0) begin
+            shifts = (random_range(0, 1) != 0) ? random_range(1, 3) : random_range(4, TABLE_BYTES);
+            repeat (shifts) begin
+              data = 8'(random_range(0, 255));
+              ring_cycle(data, 1'b1, 1'b0);
+              chain = {data, chain[TABLE_BITS-1:8]};
+            end
+          end
+          ring_cycle(8'h00, 1'b0, 1'b1);
+          repeat (random_range(0, 5)) ring_cycle(8'h00, 1'b0, 1'b0);
+        end
+        repeat (10) ring_cycle(8'h00, 1'b0, 1'b0);
+        check_in_reset($sformatf("updates_in_core_reset %0d", i), chain, captures_before);
+      end
+      core_cycles(300);
+      core_rst_n = 1'b1;
+      first_table($sformatf("updates_in_core_reset %0d", i), chain);
+      settle($sformatf("updates_in_core_reset %0d", i));
+    end
+    case_result("updates_in_core_reset", errors_before);
+  endtask
+
+  // A request waits for beats in flight when the core reset starts; a
+  // second table is loaded 10 cycles into the reset
+  task automatic case_update_over_waiting_request();
+    int errors_before = errors;
+    for (int i = 0; i < 4; i++) begin
+      logic [TABLE_BITS-1:0] table_a = random_table();
+      logic [TABLE_BITS-1:0] table_b = random_table();
+      int                    captures_before;
+      hold_take(1'b1);
+      load_table(table_a);
+      for (int n = 0; n < 10 && !table_waiting; n++) ring_cycle(8'h00, 1'b0, 1'b0);
+      repeat (4) ring_cycle(8'h00, 1'b0, 1'b0);
+      if (!table_waiting || class_table === table_a) begin
+        fail("update_over_waiting_request", "first table not waiting at the core reset");
+      end
+      enter_core_reset();
+      captures_before = captures_in_reset;
+      core_cycles(10);
+      load_table(table_b);
+      repeat (10) ring_cycle(8'h00, 1'b0, 1'b0);
+      check_in_reset("update_over_waiting_request", table_b, captures_before);
+      core_cycles(300);
+      core_rst_n = 1'b1;
+      hold_take(1'b0);
+      first_table("update_over_waiting_request", table_b);
+      settle("update_over_waiting_request");
+    end
+    case_result("update_over_waiting_request", errors_before);
+  endtask
+
+  // A core reset alone, the ring side idle: no take in the reset, then
+  // one copy of the unchanged shadow
+  task automatic case_core_reset_copy();
+    int                    errors_before = errors;
+    int                    captures_before;
+    int                    captures_reset;
+    logic [TABLE_BITS-1:0] shadow_before;
     for (int i = 0; i < 8; i++) begin
       captures_before = captures;
-      pulse_core_reset(random_range(0, 10000), random_range(1000, 30000));
+      captures_reset  = captures_in_reset;
+      shadow_before   = shadow;
+      #(random_range(0, 10000) * 1ps);
+      core_rst_n = 1'b0;
+      #(random_range(1000, 30000) * 1ps);
+      core_rst_n = 1'b1;
+      for (int n = 0; n < 4 && !core_rst; n++) core_cycles(1);
+      if (!core_rst) begin
+        fail("core_reset_copy", "core not in reset");
+      end
+      first_table("core_reset_copy", shadow_before);
       ring_align();
       settle("core_reset_copy");
-      if (captures == captures_before) begin
-        fail("core_reset_copy", "no copy taken after the core reset");
+      if (captures_in_reset != captures_reset) begin
+        fail("core_reset_copy", "table taken in the core reset");
       end
-      if (class_table !== shadow) begin
-        fail("core_reset_copy", "class table is not the shadow");
+      if (captures != captures_before + 1) begin
+        fail("core_reset_copy", $sformatf("%0d tables taken after the core reset, expected 1",
+                                          captures - captures_before));
+      end
+      if (shadow !== shadow_before || class_table !== shadow) begin
+        fail("core_reset_copy", "class table is not the unchanged shadow");
       end
     end
     case_result("core_reset_copy", errors_before);
@@ -648,6 +882,8 @@ module ring_tb;
     case_update_at_send();
     case_update_in_ring_reset();
     case_update_in_core_reset();
+    case_updates_in_core_reset();
+    case_update_over_waiting_request();
     case_core_reset_copy();
     case_core_reset_sweep(200);
     case_ring_reset_sweep(60);
