@@ -227,7 +227,7 @@ the RTL as stated.
        first operations after the reset used a stale table.
      - serious
      - The copy request rises only once the core is out of reset, so a
-       pending update goes first.
+       pending update goes first (completed by L6).
      - ``+test=resets`` (ring update during the core reset)
    * - L3
      - Clearing the core's acknowledge in a core reset let a second capture
@@ -245,6 +245,43 @@ the RTL as stated.
      - The load register takes every edge, with no clock gate, as the
        lanes' write registers already do.
      - top sign-off slack, run T17
+   * - L5
+     - ``issue_ready``, ``result_valid`` and ``match_valid`` were registers
+       cleared by the synchronous core reset, so they fell one edge after
+       the domain entered reset, and a STORE offered then was accepted at
+       the edge that cleared the queue and lost.
+     - serious
+     - Each of the three ports is its register ANDed with the synchronized
+       reset, low from the entry edge on.
+     - top development bench, phases ``reset_entry`` and
+       ``reset_entry_match``
+   * - L6
+     - A table request raised before or during a core reset waited through
+       it with the older shadow, so the first operations after the reset
+       used a table that a later ring update had replaced (two updates in
+       one reset: the first was used).
+     - serious
+     - The core also takes a waiting table in a core reset, without setting
+       ``loaded``, and the copy request after the reset brings the newest
+       table again (completes L2).
+     - top development bench, phase ``reset_tables``; the crossing bench
+   * - L7
+     - In mode shift the kit's clock-gate cells stop the clock in OpenSTA,
+       so the project's OpenSTA sessions left every register behind a gate
+       untimed (the hold census: 1,137 chains without a hold path).
+     - moderate
+     - Every project STA session reads library copies without the
+       condition and fails on a register that it leaves untimed.
+     - ``make flat-timing``, ``make hold-census``,
+       ``make lane-hold-budgets`` (runs/reset_and_banks.rst)
+   * - L8
+     - The banks' 10% derate acted on their delay arcs only, so the timing
+       checks stood at the typical view's 50 ps of setup and hold at every
+       corner.
+     - moderate
+     - The lane's constraints raise both checks by 10% (``-cell_check``), to
+       55 ps.
+     - lane sign-off slack, run L21
 
 4 Release 1.1 review
 ====================

@@ -444,7 +444,12 @@ made after the first full pass and before the freeze had such reasons: the
 load register lost its clock gate because ``load_valid`` missed its budget
 at the slow corner (run T14), and the assertions wait for the first reset
 because gate simulation from an all-ones start fired them before the reset
-synchronizer had flushed the power-up state.
+synchronizer had flushed the power-up state. Two faults found after the
+freeze changed the RTL, each with a directed test of the top development
+bench that fails on commit 0d0dcb0 (doc/design_review.rst, L5 and L6;
+runs/reset_and_banks.rst): the core's three output handshakes now fall at
+the edge at which the core enters reset, and the core takes class tables
+during a core reset.
 
 13 The 1.133 GHz grade
 ======================
