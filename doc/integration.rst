@@ -116,23 +116,28 @@ branch aimed 8 ps late at the slow corner and a new lane tree; its
 table below gives the insertion delay from the pin to the registers,
 midway between the early and late arrivals, from ``make clock-skew`` with
 the hand-off parasitics (release 1.0 on run T17, release 1.1 on run T23,
-release 1.2 on run T26, release 1.3 on runs L20 and T43).
+release 1.2 on run T26, release 1.3 on runs L20 and T43, and the working
+build with the repaired RTL on runs L21 and T44, whose top was synthesized
+and laid out again, runs/reset_and_banks.rst).
 
 ==============  =====================  =======  ==========  ==========  ==========
-Clock           Sinks                  Release  Slow (ps)   Typ. (ps)   Fast (ps)
+Clock           Sinks                  Build    Slow (ps)   Typ. (ps)   Fast (ps)
 ==============  =====================  =======  ==========  ==========  ==========
 ``core_clk``    top registers, mean    1.0      856.6       646.4       524.6
 ``core_clk``    top registers, mean    1.1      489.0       376.7       311.9
 ``core_clk``    top registers, mean    1.2      489.0       376.7       311.9
 ``core_clk``    top registers, mean    1.3      496.2       382.0       316.0
+``core_clk``    top registers, mean    T44      477.2       367.9       305.0
 ``core_clk``    lane registers, mean   1.0      845.6       638.0       518.3
 ``core_clk``    lane registers, mean   1.1      494.9       383.1       319.4
 ``core_clk``    lane registers, mean   1.2      494.9       383.1       319.4
 ``core_clk``    lane registers, mean   1.3      495.7       383.9       320.1
+``core_clk``    lane registers, mean   T44      481.7       376.0       315.5
 ``ring_clk``    registers, mean        1.0      350.3       264.0       213.7
 ``ring_clk``    registers, mean        1.1      277.7       214.7       177.7
 ``ring_clk``    registers, mean        1.2      277.7       214.7       177.7
 ``ring_clk``    registers, mean        1.3      291.7       224.0       184.4
+``ring_clk``    registers, mean        T44      311.3       236.3       193.1
 ==============  =====================  =======  ==========  ==========  ==========
 
 The hand-off timing views (``string_match_unit_CORNER.lib``) carry the
@@ -143,7 +148,7 @@ line with that mean. On runs T23 and T26 the registers on port paths stand
 within 26.3 ps of it at every corner (14.6 ps on run T17), and on run T43
 within 29.1, 25.6 and 24.8 ps at the slow, typical and fast corners,
 against the limit of 30 ps (25.7, 20.7 and 27.9 ps on the earlier
-candidate, run T40).
+candidate, run T40). On run T44 they stand within 13.1, 12.9 and 23.9 ps.
 
 5 Budgets at the ports
 ======================

@@ -170,6 +170,8 @@ T40    top    Vt stage on the slow corner alone                   4,338  412    
 T41    top    over lane L20                                       4,379  n/k    n/k
 T42    top    setup repair at 0.882 ns on the routes, not kept    n/k    n/k    n/k
 T43    top    Vt stage and timing ECO on the hand-off parasitics  4,384  278    see below
+L21    lane   banks' checks raised 10%, RTL of 76b7123            487    3      52.7%
+T44    top    reset repairs of the RTL, over lane L21             4,357  207    see below
 =====  =====  ==================================================  =====  =====  ===========
 
 The unit holds 6,834 hold cells on runs L18 and T40 (4,338 and 8 x 312)
@@ -177,7 +179,9 @@ against 26,409 on runs L7 and T26, and 460 SLVT cells (412 and 8 x 6)
 against 2,709 (2,589 and 8 x 15): 1.1% of the top's cells and 0.04% of
 the lane's (6.3% and 0.1% on release 1.2). Runs L20 and T43 hold 6,632
 hold cells (4,384 and 8 x 281) and 326 SLVT cells (278 and 8 x 6): 0.8% of
-the top's cells and 0.04% of the lane's.
+the top's cells and 0.04% of the lane's. Runs L21 and T44
+(reset_and_banks.rst) hold 8,253 hold cells (4,357 and 8 x 487) and 231
+SLVT cells (207 and 8 x 3).
 
 2 Sign-off runs
 ===============
