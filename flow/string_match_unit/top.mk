@@ -457,6 +457,7 @@ HANDOFF_STA_DIR  := build/handoff_sta
 HANDOFF_LIBS     := $(STA_LIBS)
 
 handoff-sta: handoff $(HANDOFF_LIBS)/copied
+	@mkdir -p $(HANDOFF_STA_DIR)
 	@status=0; \
 	for level in match_lane $(TOP); do \
 	  for mode in $(HANDOFF_MODES); do \
