@@ -222,6 +222,9 @@ top    T43, --record, both grades           SIGNOFF PASS, 31 checks each        
 top    T43, --release, 0.937 ns             FAIL: record, the lanes' 0.882 ns power     release_1_3
 top    T43, --release, 0.882 ns             SIGNOFF PASS, 32 checks                     release_1_3
 top    T43, --release, 0.937 ns, again      SIGNOFF PASS, 32 checks                     release_1_3
+lane   L21, --record, both grades           FAIL: bench, gatesim, coverage, mutants     reset_and_banks
+lane   L21, both grades                     OPEN, 26 checks passed each                 reset_and_banks
+top    T44, --record, both grades           OPEN, 26 checks passed each                 reset_and_banks
 =====  ===================================  ==========================================  ======================
 
 The figures of both runs are in signoff.csv, which the record check of the

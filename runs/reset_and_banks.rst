@@ -195,3 +195,77 @@ The ``wr_data`` budget did not change, and the cause of the rise was not
 traced beyond the new synthesis (12,294 cells against 12,291) and its new
 placement. The unit holds 8,253 hold cells (4,357 and 8 times 487),
 against 6,632 on runs L20 and T43.
+
+7 Sign-off
+==========
+
+One whole run at a time on the working build, the lanes with 14 threads
+and the tops with 14 and 11:
+
+.. code-block:: text
+
+   SIGNOFF OPEN match_lane (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF OPEN match_lane_1133 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF OPEN string_match_unit (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, record   (--record)
+   SIGNOFF OPEN string_match_unit_1133 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, record   (--record)
+
+The lanes' ``--record`` runs, made before the bench's rows were listed
+and before the ``carry_in`` minimum went to 74 ps, ended SIGNOFF FAIL on
+the same four checks, and their figures equal those above.
+
+The open items all come from the unit bench under ``tb/``, which is
+locked. Its monitor holds ``result_valid`` high while ``result_ready`` is
+low up to the third edge at which ``core_rst_n`` is sampled low and takes
+a result there; the repaired RTL drops it at the second, where the core
+enters reset (section 1):
+
+.. code-block:: text
+
+   fail run/test=random,seed=2: BENCH FAIL 1926.706 ns: result_valid fell while result_ready was low
+   error run: with no mutant on, run test=random,seed=2 of smu_tb does not pass on the RTL as Yosys reads it
+
+The same runs fail on both netlists (gatesim), coverage and the mutant
+check are not measured, and the top's levels check reads the lanes' OPEN
+verdict. ``signoff/pending`` lists each item. Every other check passes.
+
+At 0.937 ns the lane reads setup +34.9 ps and hold +7.3 ps, 30.11 mW and a
+static drop of 0.47%; the top setup +58.5 ps (``result_ready`` to
+``u_results.slice_read_sel_q[4][2]``) and hold +6.8 ps in both modes,
+254.22 mW for the unit and 1.09%. At 0.882 ns the lane reads setup
++32.6 ps, hold +7.3 ps, 31.88 mW and 0.50%; the top setup +17.3 ps
+(``u_table.class_table[74]`` into lane 0) and hold +6.8 ps, 269.03 mW and
+1.15%. The top's runs took 49 and 62 minutes.
+
+CI (``.ci/run`` with an empty HOME, in a clean clone of commit fffcc24)
+passed 10 of 10 steps in 16 minutes 42 seconds; its early sign-off of the
+unit bench reads the same open items.
+
+8 Before and after
+==================
+
+The table below compares runs L20 and T43 with runs L21 and T44 at
+0.937 ns (slow corner for setup, fast for hold).
+
+=================================  ==================  ==================
+Figure                             L20 / T43           L21 / T44
+=================================  ==================  ==================
+SRAM input setup and hold checks   50 ps               55 ps
+Lane setup / hold (sign-off)       +51.1 / +6.4 ps     +34.9 / +7.3 ps
+Top setup / hold (sign-off)        +38.4 / +8.2 ps     +58.5 / +6.8 ps
+Flat setup / hold                  +37.7 / +6.9 ps     +38.3 / +6.6 ps
+Hold cells, unit                   6,632               8,253
+Port registers, slow/typ/fast      29.1/25.6/24.8 ps   13.1/12.9/23.9 ps
+R8 worst pair, slow/typ/fast       22.5/33.3/47.1 ps   28.1/29.2/42.5 ps
+Power, unit                        254.0 mW            254.2 mW
+Sign-off verdicts                  PASS                OPEN (locked bench)
+=================================  ==================  ==================
+
+``make handoff-sta`` timed the hand-off set on its own at both grades: its
+24 slacks lie within 0.1 ps of the sign-off runs at each grade, and the
+target fails, because it compares only with a run whose verdict is PASS
+(``verdict OPEN, not PASS``). Its first run after the library copies moved
+failed before timing anything, since nothing made its log folder any more
+(mended at commit 626954f).
+
+Not run on this build: ``--release`` runs, which cannot pass with items
+open, and a sign-off from a clean clone.

@@ -23,53 +23,91 @@ operations, result layouts, ordering rules) and [doc/plan.rst](doc/plan.rst)
 
 ## Status
 
-**Release 1.2 (commit d7f8d93) stays the released set; the release 1.3
-candidate is lane run L20 and top run T43, flow at commit d4a4fab.** It
-recovers three quarters of release 1.2's hold buffers (`doc/plan.rst`
-section 14) on the frozen RTL, pins, outlines and clock distribution, and
-keeps both speed grades. Its whole sign-off runs on the working build read
-SIGNOFF PASS at both levels and both grades: the lane's with the release
-bars (`--release`, 30 checks each; its `--record` runs are from commit
-3cdc550), the top's with `--record` (31 checks each, commits 572eda6 and
-6740a05). The top's `--release` run at 0.937 ns failed its record check on the unit's power alone (268.15 mW against 254.03 mW), because the main grade's configuration named no lane run and the run read the faster grade's lanes; commit 41f0826 names it. The top's `--release` runs, the main grade's made again at that commit, read SIGNOFF PASS at both grades (32 checks each). Flat timing, port registers, floorplan, SLVT share,
-channels, scan, the four-state check and the hand-off timing pass at both
-grades (`runs/release_1_3.rst`). Open for release 1.3: the lane's hold
-budget check (`make lane-hold-budgets` fails on `carry_in`, whose 88 ps
-budget is 9 ps above what run T43's flat paths leave after the top's
-12 ps margin, while those paths hold +55.1 ps flat), the sign-off of a
-clean clone of the release commit (a clean clone of commit 572eda6
-built both layouts byte-equal, but was not signed off), and the two items of the plan open
-since release 1.1 (R8 and the trunk delay, `signoff/pending`). The
-figures below come from commit 6740a05's build.
+**Release 1.2 (commit d7f8d93) stays the released set.** The working
+build is lane run L21 and top run T44, built at commit 2f036e3 and again,
+with the same routed DEF files, at the flow and constraints of commit
+eae4b1b. The figures below come from that build and the records of
+commit 626954f (`runs/reset_and_banks.rst`). It carries two repairs of
+the RTL (commit 76b7123), each with a directed test of the top
+development bench that fails on the RTL before it
+(`doc/design_review.rst`, L5 and L6):
 
-| Figure | Release 1.3 candidate, 0.937 ns | 0.882 ns | Release 1.2 (0.937 / 0.882 ns) |
-|---|---|---|---|
-| Hold buffers, top plus eight lanes | 6,632 (top 4,384, lane 281 each) | same layout | 26,409 (9,169, 2,155 each) |
-| SLVT cells, top / lane | 278 (0.8%) / 6 (0.04%) | same layout | 2,589 (6.3%) / 15 (0.1%) |
-| Delay cells by setup slack through them, slow corner | none below 50 ps; 66 (top) and 49 (lanes) at 50-100 ps | none below 25 ps; 55 and 62 at 25-50 ps | none (buffers only) |
-| Lane sign-off setup / hold | +51.1 / +6.4 ps, SIGNOFF PASS (30, `--release`) | +39.4 / +6.4 ps, SIGNOFF PASS (30, `--release`) | +50.0 / +4.9 ps; +20.0 / +4.9 ps |
-| Top sign-off setup / hold, both modes | +38.4 / +8.2 ps, SIGNOFF PASS (31 `--record`, 32 `--release`) | +10.4 / +8.2 ps, SIGNOFF PASS (31 `--record`, 32 `--release`) | +50.3 / +6.5 ps; +12.3 / +6.5 ps |
-| Flat setup / hold across the hierarchy | +37.7 / +6.9 ps | +9.7 / +6.9 ps | +27.8 / +5.5 ps; +1.6 / +5.5 ps |
-| Hand-off set timed on its own | 24 slacks within 0.3 ps of sign-off | 24 slacks within 0.3 ps | within 1.3 / 1.1 ps |
-| Power, workload at TT | 254.0 mW (lane 30.05 mW) | 268.8 mW (lane 31.8 mW) | 257.3 mW; 272.2 mW |
-| Static drop, lane / top | 0.47% / 1.09% | 0.50% / 1.15% | 0.40% / 1.10%; 0.42% / 1.16% |
-| Placed standard cells with taps; cell area, lane / top | 174,855; 2,269.9 / 6,497.4 um2 | same layout | 195,465; 2,437 / 6,876 um2 |
-| Lane utilization on its frozen outline | 52.6% | same | 53.6% |
-| Port registers against the mean, slow / typ / fast | 29.1 / 25.6 / 24.8 ps | same clock network | 20.7 / 16.5 / 26.3 ps |
-| Worst lane boundary pair (R8), slow / typ / fast | 22.5 / 33.3 / 47.1 ps (open) | same | 34.9 / 42.0 / 53.9 ps |
-| Root to a lane's clock pin (plan: 200 ps) | 226 to 232 ps (open) | same | 226 to 235 ps |
+- `issue_ready`, `result_valid` and `match_valid` are low from the edge at
+  which the core enters reset, so no transfer takes place at the next
+  edge, which clears the queues (interface datasheet, section 8.1);
+- the core takes class tables during a core reset, so the first operation
+  after it uses the newest table that the ring side holds (section 7.2;
+  `doc/crossings.rst`, section 5.2).
 
-The candidate's means: delay cells (`HB1xp67` to `HB4xp67`, RVT) freed
-for the hold repair alone under a 55 ps setup margin; the lane's hold
-repaired once, on the extraction after the detailed route, and its setup
-repaired at both grades' constraints; the lane's scan chains ordered along
-its built tree; the lane's input hold budgets derived from the boundary as
-built (`doc/budgets.rst` section 8); SLVT cells with slack to spare
-returned to LVT by the top's Vt stage; and a last scripted timing ECO on
-the routed top that reads the hand-off parasitics, since the router's own
-extraction reads the strip's clock risers 10 to 15 ps early (one clock
-buffer for `u_results.slice_read_sel_q[0][0]`, five hold cells;
-`runs/hold_recovery.rst` section 8). The top's 4,096 `load_data` cells
+The lane's constraints raise the banks' setup and hold checks by 10%, to
+55 ps, where the earlier derate acted on their delays alone (L8), and
+every project STA session now times the registers behind clock gates in
+mode shift and fails on a register that it leaves untimed (L7). Release
+1.2 and the release 1.3 candidate (lane run L20, top run T43) have the two
+faults of the RTL.
+
+**No level reads SIGNOFF PASS on this build.** Each whole sign-off run
+ends SIGNOFF OPEN, at both grades: the lane with 26 checks passed, the top
+with 26 passed. The open items are the unit bench's (bench, gatesim,
+coverage, mutants) and, at the top, the levels check, which reads the
+lane's OPEN verdict. The
+bench under `tb/` is locked, and its monitor holds `result_valid` high
+while `result_ready` is low up to the third edge at which `core_rst_n` is
+sampled low, one edge after the core enters reset, and takes a result at
+that edge. The requirements let no port accept a transfer while the logic
+behind it is in reset, so the repaired RTL fails that monitor in one run
+of the random test at each grade (seed 2 at 0.937 ns, seed 1 at
+0.882 ns). The same runs fail on the netlists, and coverage and the mutant
+check, which need every run to pass, are not measured on this build.
+These items stand in `signoff/pending`; the bench's reset exemption needs
+to start one edge earlier. Every other check of the sign-off command
+passes, and so does every project check but `make clock-skew`, which fails
+on R8 as before, and `make handoff-sta`, whose 24 slacks lie within 0.1 ps
+of the sign-off runs but which compares only with a run that reads PASS.
+
+The table below gives this build beside the release 1.3 candidate and
+release 1.2 (slow corner for setup, fast for hold, TT for power). Figures
+marked (est.) rest on the SRAMs' typical-only view, derated 10% with its
+checks raised 10% (`doc/plan.rst` section 9), and are estimates.
+
+| Figure | Runs L21 / T44, 0.937 ns | 0.882 ns | Release 1.3 candidate, L20 / T43 (0.937 / 0.882 ns) | Release 1.2 (0.937 / 0.882 ns) |
+|---|---|---|---|---|
+| Sign-off verdict, lane / top | OPEN (26 passed) / OPEN (26 passed) | OPEN (26) / OPEN (26 passed) | PASS / PASS | PASS / PASS |
+| Lane sign-off setup / hold (est.) | +34.9 / +7.3 ps | +32.6 / +7.3 ps | +51.1 / +6.4 ps; +39.4 / +6.4 ps | +50.0 / +4.9 ps; +20.0 / +4.9 ps |
+| Top sign-off setup / hold, both modes | +58.5 / +6.8 ps | +17.3 / +6.8 ps | +38.4 / +8.2 ps; +10.4 / +8.2 ps | +50.3 / +6.5 ps; +12.3 / +6.5 ps |
+| Flat setup / hold across the hierarchy, both modes (est.) | +38.3 / +6.6 ps | +10.3 / +6.6 ps | +37.7 / +6.9 ps; +9.7 / +6.9 ps | +27.8 / +5.5 ps; +1.6 / +5.5 ps |
+| Hand-off set timed on its own | 24 slacks within 0.1 ps; the target fails on the OPEN verdicts | 24 slacks within 0.1 ps; fails on the OPEN verdicts | within 0.3 ps | within 1.3 / 1.1 ps |
+| Power, workload at TT (est.) | 254.2 mW (lane 30.11 mW) | 269.0 mW (lane 31.88 mW) | 254.0 mW; 268.8 mW | 257.3 mW; 272.2 mW |
+| Static drop, lane / top (est.) | 0.47% / 1.09% | 0.50% / 1.15% | 0.47% / 1.09%; 0.50% / 1.15% | 0.40% / 1.10%; 0.42% / 1.16% |
+| Hold cells, top plus eight lanes | 8,253 (top 4,357, lane 487 each) | same layout | 6,632 (4,384, 281 each) | 26,409 (9,169, 2,155 each) |
+| SLVT cells, top / lane | 207 (0.6%) / 3 (0.0%) | same layout | 278 (0.8%) / 6 | 2,589 (6.3%) / 15 (0.1%) |
+| Cell area, lane / top | 2,293.7 / 6,478.5 um2 | same layout | 2,269.9 / 6,497.4 um2 | 2,437 / 6,876 um2 |
+| Lane utilization on its frozen outline | 52.7% | same | 52.6% | 53.6% |
+| Port registers against the mean, slow / typ / fast | 13.1 / 12.9 / 23.9 ps | same clock network | 29.1 / 25.6 / 24.8 ps | 20.7 / 16.5 / 26.3 ps |
+| Worst lane boundary pair (R8), slow / typ / fast | 28.1 / 29.2 / 42.5 ps (open) | same | 22.5 / 33.3 / 47.1 ps | 34.9 / 42.0 / 53.9 ps |
+| Root to a lane's clock pin (plan: 200 ps) | 226 to 231 ps (open) | same | 226 to 232 ps | 226 to 235 ps |
+
+The lane's setup fell by 16 ps against run L20 on a path that does not
+touch the banks (`table_q[96]` to `scan_out[5]`), since the lane was
+synthesized and placed again. Its hold cells rose from 281 to 487, 191 of
+them on `wr_data`, none on the SRAM inputs; the cause was not traced
+(`runs/reset_and_banks.rst` section 6). The timing ECO on the routed top
+found nothing to mend on run T44.
+
+The release 1.3 candidate (lane run L20, top run T43, flow at commit
+d4a4fab) read SIGNOFF PASS at both levels and both grades, with
+`--record` and `--release` (`runs/release_1_3.rst`), but its RTL has the
+two reset faults and it is not released. Its means, which the working
+build keeps: delay cells (`HB1xp67` to `HB4xp67`, RVT) freed for the hold
+repair alone under a 55 ps setup margin; the lane's hold repaired once, on
+the extraction after the detailed route, and its setup repaired at both
+grades' constraints; the lane's scan chains ordered along its built tree;
+the lane's input hold budgets derived from the boundary as built
+(`doc/budgets.rst` section 8); SLVT cells with slack to spare returned to
+LVT by the top's Vt stage; and a last scripted timing ECO on the routed
+top that reads the hand-off parasitics, since the router's own extraction
+reads the strip's clock risers 10 to 15 ps early
+(`runs/hold_recovery.rst` section 8). The top's `load_data` hold cells
 remain: each bit needs about 55 ps at the fast corner against the
 specification's 0 ps minimum input delay, two delay cells.
 
@@ -83,7 +121,8 @@ T26, which is release 1.1's run T23 with 21 cells of logic swapped to SLVT
 by a scripted stage after the detailed route. The figures below come from
 the release build of commit d7f8d93 in a clean clone (runs/release_1_2.rst)
 and from the runs named in each row (`runs/grade_1133.rst`,
-`runs/README.rst`). Later commits change only documents and run records.
+`runs/README.rst`). Release 1.2's RTL has the two reset faults that commit
+76b7123 repairs.
 
 **Both levels have SIGNOFF PASS at both grades**, in the whole runs of the
 release build: at 0.937 ns the lane 30 checks and the top 32 (with the
@@ -202,6 +241,26 @@ both releases' insertion at each corner for balancing the core's tree.
   24 ps (30 ps fast) by themselves and the branches are balanced at the
   slow corner only. The trunk's five stages take 30 to 40 ps each, and the
   router lays it at the default width (`runs/top_clock.rst`, section 5).
+- Open on runs L21 and T44: the unit bench's pending rows at both levels
+  and grades (bench, gatesim, coverage, mutants, and the top's levels
+  check), as above; a change to the locked bench, whose reset exemption
+  starts one edge after the core enters reset, would close them.
+- Noticed and left alone on runs L21 and T44: the crossing bench fails 1
+  of 1,000 seeds (seed 59, case `both_resets`) on the repaired RTL and on
+  commit 0d0dcb0 alike, where a one-cycle ring reset clears a request that
+  the core has just acknowledged and the stale acknowledge then ends the
+  next request before the core takes it, so that update is lost (against
+  `doc/crossings.rst` section 5.1; `runs/reset_and_banks.rst` section 2);
+  the interface datasheet's latency of at most 12 cycles under a load
+  stream (section 9.3) was seen at 12 to 17 cycles, in a scratch bench
+  outside the project's benches, when loads fall on the first beat that
+  an operation reads; `make lane-hold-budgets` proposes raising the
+  `hold`, `rst` and `wr_data` minimums to 58, 18 and 17 ps, and they stay
+  at 30, 0 and 15; the lane's hold cells rose from 281 to 487 for a reason
+  not traced; flat timing's worst setup path is the `result_data[385]`
+  output at +38.3 ps, counted from the hand-off constraints' reference
+  register, where the top's sign-off, with its own, reads every path at
+  +58.5 ps or more (`result_ready` to a slice read select).
 - Noticed and left alone in the release 1.3 candidate: the routed branch
   balance and the routed repair inside the detailed-route step still read
   the router's own extraction, so the strip's centre branch stands 22 ps
@@ -240,22 +299,26 @@ both releases' insertion at each corner for balancing the core's tree.
 ## Targets and measured results
 
 The table below compares the specification's targets with the measured
-figures. Sign-off figures come from the sign-off command's report of the
-named run; the others from the project's own scripts on the same layouts.
+figures of release 1.2 (runs L7 and T26; the working build's are in the
+Status table). Sign-off figures come from the sign-off command's report of
+the named run; the others from the project's own scripts on the same
+layouts. Figures marked (est.) rest on the SRAMs' typical-only view and are
+estimates; release 1.2 checked the SRAM inputs against the view's 50 ps of
+setup and hold, not the 55 ps that the lane's constraints now ask.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Lane timing, 0.937 ns, SS and FF, 5% OCV, 28/8 ps uncertainty | slack >= 0 | setup +50.0 ps, hold +4.9 ps | lane sign-off, run L7 (PASS) |
+| Lane timing, 0.937 ns, SS and FF, 5% OCV, 28/8 ps uncertainty | slack >= 0 | setup +50.0 ps, hold +4.9 ps (est.) | lane sign-off, run L7 (PASS) |
 | Top timing, same corners, lanes by their views | slack >= 0 | setup +50.3 ps, hold +6.5 ps, both modes (1.0: +15.3, +2.2) | top sign-off, run T26 (PASS) |
-| Flat timing across the hierarchy | slack >= 0 | func setup +27.8 ps, hold +5.5 ps; shift hold +5.5 ps | `make flat-timing`, runs L7 and T26 |
+| Flat timing across the hierarchy | slack >= 0 | func setup +27.8 ps, hold +5.5 ps; shift hold +5.5 ps (est.) | `make flat-timing`, runs L7 and T26 |
 | Hand-off set timed on its own | within 2% of the period of sign-off | 24 slacks within 1.3 ps | `make handoff-sta` |
 | Throughput | >= 273 GB/s | 1.000 beat per cycle, 273.2 GB/s | bench `+test=workload`, sign-off goals |
-| 1133 grade: lane timing at 0.882 ns, same corners and margins | slack >= 0 | setup +20.0 ps, hold +4.9 ps | lane sign-off `match_lane_1133`, run L7 (PASS) |
+| 1133 grade: lane timing at 0.882 ns, same corners and margins | slack >= 0 | setup +20.0 ps, hold +4.9 ps (est.) | lane sign-off `match_lane_1133`, run L7 (PASS) |
 | 1133 grade: top timing at 0.882 ns, both modes | slack >= 0 | setup +12.3 ps, hold +6.5 ps | top sign-off `string_match_unit_1133`, run T26 (PASS) |
-| 1133 grade: flat timing at 0.882 ns | slack >= 0 | func setup +1.6 ps, hold +5.5 ps; shift hold +5.5 ps | `make flat-timing GRADE=1133` |
+| 1133 grade: flat timing at 0.882 ns | slack >= 0 | func setup +1.6 ps, hold +5.5 ps; shift hold +5.5 ps (est.) | `make flat-timing GRADE=1133` |
 | 1133 grade: hand-off set timed on its own | within 2% of 0.882 ns | 24 slacks within 1.1 ps | `make handoff-sta GRADE=1133` |
 | 1133 grade: throughput | >= 290 GB/s | 1.000 beat per cycle, 290.2 GB/s | sign-off goals at 0.882 ns |
-| 1133 grade: static drop at 2.66 mW a bank | lane 1.0%, top 2.0% | lane 0.42%, top 1.16% | sign-off ir, 1133 configurations |
+| 1133 grade: static drop at 2.66 mW a bank | lane 1.0%, top 2.0% | lane 0.42%, top 1.16% (est.) | sign-off ir, 1133 configurations |
 | Issue to first result | <= 12 cycles | 10 cycles | bench `+test=workload` |
 | Load and compare on colliding banks | 1 beat per cycle | 1.000 | bench `+test=collide` |
 | Partition utilization | 54% | 53.6% | sign-off placement, run L7 |
@@ -263,13 +326,13 @@ named run; the others from the project's own scripts on the same layouts.
 | Channels between partitions | <= 12 um | 8.208 um | `scripts/check_channels.py`, run T26 |
 | SLVT share of cells | <= 28% (1133 grade's means: 10%) | lane 0.1%, top 6.3% (1.1: 6.2%) | `scripts/check_vt_share.py`, runs L7 and T26 |
 | Routing layers | lane M1-M6, top M1-M7, power M8-M9 | lane M2-M6, top M2-M7, supply to M9 | sign-off routing, `check_floorplan.py` |
-| Static IR drop (3%: lane 1.0%, top 2.0%) | per level | lane 0.40%, top 1.10% with the lanes' current (VDD and VSS); 1.50% in all | sign-off ir, runs L7 and T26 |
+| Static IR drop (3%: lane 1.0%, top 2.0%) | per level | lane 0.40%, top 1.10% with the lanes' current (VDD and VSS); 1.50% in all (est.) | sign-off ir, runs L7 and T26 |
 | Port budgets, drivers, loads, uncertainty, OCV | locked limits | met | sign-off sdc, both levels |
 | Port registers against the mean clock arrival | <= 30 ps | lane 15.3 ps, top 26.3 ps (1.0: 14.6 ps) | `make clock-skew`, run T26 |
 | Lane boundary registers against the top's (plan) | <= 10 ps | 34.9 ps worst pair, slow (1.0: 49.2 ps) | `make clock-skew`, open |
 | Scan chains | <= 600 flops | 72 chains, at most 466 | `make scan-top`, all chains shift |
 | Placed instances | about 210,000 | 195,465 standard cells with taps (1.0: 210,780), and 32 SRAMs | runs L7 and T26 |
-| Power, workload at TT | - | 257.3 mW at 0.937 ns (lanes 8 x 30.3 mW; 1.0: 257.4 mW); 272.2 mW at 0.882 ns (lanes 8 x 32.1 mW) | sign-off power, runs L7 and T26, both grades |
+| Power, workload at TT | - | (est.) 257.3 mW at 0.937 ns (lanes 8 x 30.3 mW; 1.0: 257.4 mW); 272.2 mW at 0.882 ns (lanes 8 x 32.1 mW) | sign-off power, runs L7 and T26, both grades |
 | DRC and LVS | no class beyond a stock block's | pass at both levels, both grades | sign-off drc and lvs, runs L7 and T26 |
 
 ## Building
