@@ -1025,7 +1025,9 @@ module smu_tb;
       if ($isunknown({issue_ready, result_valid, match_valid})) begin
         fail("issue_ready, result_valid or match_valid is unknown");
       end
-      if (core_reset_acted) begin
+      // Low from the edge at which the domain enters reset, the second edge
+      // at which core_rst_n is sampled low
+      if (core_reset_acted || reset_acts) begin
         if (issue_ready || result_valid || match_valid) begin
           fail($sformatf("in core reset: issue_ready %b, result_valid %b, match_valid %b",
                          issue_ready, result_valid, match_valid));
@@ -1038,7 +1040,7 @@ module smu_tb;
                          byte_difference(result_data, last_data)));
         end
       end
-      if (!match_valid && !core_reset_acted && index_tracked &&
+      if (!match_valid && !core_reset_acted && !reset_acts && index_tracked &&
           match_index !== last_index) begin
         fail($sformatf("match_index changed from %04h to %04h without match_valid",
                        last_index, match_index));
