@@ -22,6 +22,7 @@ module ring_port
   logic                  pending_valid;
   logic                  ack_sync;
   logic                  copy_sync;
+  logic                  settling;
   logic                  idle;
   logic                  send;
   logic                  resend;
@@ -79,7 +80,16 @@ module ring_port
     .q   (copy_sync)
   );
 
-  assign idle   = ~table_req & ~ack_sync;
+  // A ring reset clears the request at once, but an acknowledge that the
+  // synchronizer's first stage sampled at the reset edge reaches ack_sync
+  // only at the second edge after it. The ring side is therefore not idle at
+  // the first edge after a reset; from the second on, ack_sync shows that
+  // acknowledge until it has fallen.
+  always_ff @(posedge ring_clk) begin
+    settling <= ring_rst;
+  end
+
+  assign idle   = ~table_req & ~ack_sync & ~settling;
   assign send   = idle & pending_valid;
   assign resend = idle & copy_sync;
 
