@@ -807,6 +807,71 @@ module ring_tb;
     case_result("both_resets", errors_before);
   endtask
 
+  // A ring reset sampled low at one edge only, while the core acknowledges
+  // the copy request after a core reset. The core reset's release sweeps the
+  // acknowledge across the ring reset edge, so that at some offsets only the
+  // first stage of the acknowledge synchronizer holds it at that edge. A
+  // table updated two edges after the reset and sent while the core is busy
+  // must still reach the core.
+  task automatic case_short_ring_reset(input int count);
+    int errors_before = errors;
+    int first_stage   = 0;
+
+    // One-cycle operations keep every take within a ring cycle of its
+    // request, so that the outcome of an offset does not depend on the seed.
+    busy_max = 1;
+
+    for (int i = 0; i < count; i++) begin
+      string                 name      = $sformatf("short_ring_reset %0d", i);
+      logic [7:0]            delimiter = 8'(random_range(1, 255));
+      logic [TABLE_BITS-1:0] table_b   = {delimiter, {(TABLE_BITS - 8){1'b0}}};
+      realtime               update_time;
+
+      load_table(random_table());
+      settle(name);
+      ring_align();
+
+      // Pin low at ring edge 6 only, reset at edge 8
+      fork
+        pulse_core_reset(0, 5000 + i * 1500);
+        pulse_ring_reset(56000, 6000);
+        begin
+          logic ack_before = 1'b0;
+          repeat (8) begin
+            @(posedge ring_clk);
+            if (ring_rst && table_ack && !ack_before) begin
+              first_stage++;
+            end
+            ack_before = table_ack;
+          end
+        end
+        begin
+          repeat (8) ring_cycle(8'h00, 1'b0, 1'b0);
+          ring_cycle(delimiter, 1'b1, 1'b0);
+          ring_cycle(8'h00, 1'b0, 1'b1);
+          update_time = $realtime - 1.0;
+          hold_take(1'b1);
+          repeat (3) ring_cycle(8'h00, 1'b0, 1'b0);
+          hold_take(1'b0);
+        end
+      join
+
+      // Table B within the update bound
+      #(update_time + UPDATE_BOUND - $realtime);
+      if (class_table !== table_b) begin
+        fail(name, $sformatf("class table %h %0.1f ns after the update, expected %h",
+                             class_table, UPDATE_BOUND, table_b));
+      end
+      settle(name);
+    end
+
+    if (first_stage == 0) begin
+      fail("short_ring_reset", "acknowledge never in the first sync stage alone at the reset edge");
+    end
+    busy_max = 16;
+    case_result("short_ring_reset", errors_before);
+  endtask
+
   // Random traffic with resets in both domains
   task automatic case_stress(input int length_ns);
     int errors_before = errors;
@@ -888,6 +953,7 @@ module ring_tb;
     case_core_reset_sweep(200);
     case_ring_reset_sweep(60);
     case_both_resets(40);
+    case_short_ring_reset(48);
     case_stress(40000);
 
     $display("%0d passed, %0d failed", cases_passed, cases_failed);
