@@ -50,7 +50,8 @@ of ``class_table`` is formed from the output of ``u_table.u_req_sync``.
 -------------
 
 The ring side is idle when ``table_req`` and its synchronized acknowledge
-are both low. Its rules are given in the table below, first match first.
+are both low and the previous edge was not in reset. Its rules are given in
+the table below, first match first.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +197,11 @@ The cases of a ring reset are listed in the table below.
      - Table completed or dropped, never partly written
    * - Core has acknowledged
      - ``table_ack`` stays high until the core sees the request low, and
-       the ring side is not idle until the acknowledge is seen low. The
-       handshake ends by its normal four phases.
+       the ring side is not idle until the acknowledge is seen low. An
+       acknowledge that the first synchronizer stage samples at the reset
+       edge reaches the ring side at the second edge after it, so the ring
+       side is not idle at the first. The handshake ends by its normal four
+       phases.
      - Table completed
    * - ``ring_update`` or ``ring_shift`` during the reset
      - Ignored. ``ring_out`` reads zero while the domain is in reset.
@@ -206,14 +210,25 @@ The cases of a ring reset are listed in the table below.
      - The shadow is kept, and the copy request loads it again.
      - Core gets the last table sent
 
-A request dropped by a ring reset can still be captured by the core: the
-synchronized request falls at most three ``core_clk`` edges after the
-request, and an acknowledge raised at the last of them falls at the next.
-That acknowledge is low again within four ``core_clk`` cycles (3.7 ns) of
-the reset edge, before the ring side samples it again 10 ns later, so the
-ring side never takes it for the acknowledge of a later request. This
-relies on the ``ring_clk`` period being more than four ``core_clk``
-periods.
+An acknowledge can be high at the reset edge in two ways. If the core
+raised it before that edge, the first stage of ``u_ack_sync`` samples it
+high there and ``ack_sync`` shows it from the second edge after the reset
+until the first stage has sampled it low. The ring side is not idle at the
+first edge after the reset, which would otherwise raise a new request that
+this acknowledge would end. If the core takes the dropped request after the
+reset edge, its synchronized request falls at most three ``core_clk``
+edges after the reset edge, and an acknowledge raised at the last of them
+falls at the next. That acknowledge is low again within four ``core_clk``
+cycles (3.7 ns) of the reset edge, before the first edge after the reset
+samples it. In both cases the ring side never takes the acknowledge for
+the answer to a later request. This relies on the ``ring_clk`` period being
+more than four ``core_clk`` periods.
+
+The first edge after a reset cannot send a pending table, because the
+reset clears the pending flag and an update sampled at that edge sets it
+only from then on. Holding the ring side back at that edge therefore delays
+no table update (interface datasheet, section 7.2), only the answer to a
+copy request.
 
 5.2 Core reset
 --------------

@@ -282,6 +282,16 @@ the RTL as stated.
      - The lane's constraints raise both checks by 10% (``-cell_check``), to
        55 ps.
      - lane sign-off slack, run L21
+   * - L9
+     - After a ring reset sampled at one edge, an acknowledge held only in
+       the first synchronizer stage at the reset edge reached the ring side
+       one edge after it counted itself idle. The ring side took it for the
+       answer to its next request, and a table update sent that way was
+       dropped before the core had taken it.
+     - serious
+     - The ring side is not idle at the first edge after a ring reset.
+     - the crossing bench, case ``short_ring_reset``
+       (runs/ring_reset.rst)
 
 4 Release 1.1 review
 ====================

@@ -202,7 +202,8 @@ synchronizers sit behind the wrappers ``clock_gate`` and ``sync_cell``.
 The class table crosses from the ring domain by a four-phase request and
 acknowledge handshake with a ``sync_cell`` in each direction. The ring side
 copies the pending table into its shadow and raises the request only while
-the request and its synchronized acknowledge are both low. The core captures
+the request and its synchronized acknowledge are both low, and not at the
+first edge after a ring reset. The core captures
 the shadow while the synchronized request is high and its acknowledge low,
 once no beat is in flight or while the core is in reset, and then raises the
 acknowledge. After a core reset, the core raises a copy request, which is
@@ -449,7 +450,10 @@ freeze changed the RTL, each with a directed test of the top development
 bench that fails on commit 0d0dcb0 (doc/design_review.rst, L5 and L6;
 runs/reset_and_banks.rst): the core's three output handshakes now fall at
 the edge at which the core enters reset, and the core takes class tables
-during a core reset.
+during a core reset. A third fault, a table update lost after a ring reset
+of one cycle (doc/design_review.rst, L9), changed ``ring_port``, with a
+directed case of the crossing bench that fails on commit c54a328
+(runs/ring_reset.rst).
 
 13 The 1.133 GHz grade
 ======================
