@@ -298,7 +298,8 @@ PYTHON           ?= python3
 CI_DIR           := build/ci
 CI_THREADS       ?= 4
 CI_STEPS         := ci-constraints ci-lane-place ci-equiv ci-early-lane ci-early-top \
-                    ci-floorplan-lane ci-floorplan-top ci-bench-top ci-bench-lane ci-lane-unit
+                    ci-floorplan-lane ci-floorplan-top ci-bench-top ci-bench-lane ci-lane-unit \
+                    ci-crossing
 
 LANE_PLACE_ODB   := $(LANE_RESULTS)/3_place.odb
 LANE_PLACE_DEF   := $(LANE_DIR)/$(LANE)_place.def
@@ -353,6 +354,13 @@ ci-lane-unit: lane-unit
 .PHONY: lane-unit
 lane-unit:
 	$(MAKE) -C tests/lane lint sim survivors BUILD=$(abspath $(CI_DIR))/lane_unit THREADS=$(THREADS)
+
+# The class-table crossing bench, four seeds
+ci-crossing: crossing
+
+.PHONY: crossing
+crossing:
+	$(MAKE) -C tests/ring run BUILD=$(abspath $(CI_DIR))/crossing THREADS=$(THREADS)
 
 # ----------------------------------------------------------------------------
 # Lane through placement, held to its constraints, macros and supplies

@@ -21,6 +21,7 @@ SOURCES   := $(RTL)/smu_pkg.sv \
 # ============================================================================
 
 $(BUILD)/obj/Vring_tb: $(SOURCES)
+	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
 	  --top-module ring_tb -j $(THREADS) --Mdir $(BUILD)/obj $(SOURCES)
 

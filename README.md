@@ -357,6 +357,7 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make lane-hold-budgets` | the lane's input hold budgets, flat timing against the lane alone at every grade, mode and corner, and the check that the budgets in `constraints/grades.toml` stay within the flat paths |
 | `make images` | the layout pictures of both levels and of the top's clock distribution in `doc/images` |
 | `make xcheck`, `make scan-lane`, `make scan-top` | four-state reset check, scan shift through every chain |
+| `make crossing`, `tests/top/run.sh` | the class-table crossing bench (seeds 1 to 4, in CI); the top development bench |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command, the hand-off set and its timing, and the scripts above (main grade) |
 | `make signoff-1133` | the 1.133 GHz grade on the same build: both levels' sign-off under `signoff/*_1133.toml`, the hand-off timing, flat timing and the clock report at that grade |
 | `make constraints`, `make constraints-check` | both grades' constraints, the lane's port table and the grade's design description from `constraints/grades.toml` and `constraints/source`; the check that the committed files are what they write |
