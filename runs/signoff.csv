@@ -35,20 +35,20 @@ string_match_unit,bench_beats_per_cycle,1
 string_match_unit,bench_collide_beats_per_cycle,1
 string_match_unit,bench_latency_cycles,10
 string_match_unit,bench_records_beats_per_cycle,1
-string_match_unit,cell_area_um2,6478.49
+string_match_unit,cell_area_um2,6500.71
 string_match_unit,core_area_um2,215405
 string_match_unit,die_area_um2,218240
 string_match_unit,excepted_endpoints,564
 string_match_unit,exceptions,26
-string_match_unit,hold_slack_ns,0.00679
+string_match_unit,hold_slack_ns,0.006928
 string_match_unit,max_delays_ns,0.937
 string_match_unit,period_ns,0.937
-string_match_unit,power_mw,254.22
-string_match_unit,setup_slack_ns,0.058484
-string_match_unit,synth_cells,21755
+string_match_unit,power_mw,254.564
+string_match_unit,setup_slack_ns,0.047591
+string_match_unit,synth_cells,21983
 string_match_unit,throughput_gbps,273.212
-string_match_unit,timed_endpoints,55878
-string_match_unit,wire_length_um,587909
+string_match_unit,timed_endpoints,55882
+string_match_unit,wire_length_um,599058
 string_match_unit_1133,bench_beats_per_cycle,1
 string_match_unit_1133,bench_collide_beats_per_cycle,1
 string_match_unit_1133,bench_latency_cycles,10
