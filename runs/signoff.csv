@@ -53,17 +53,17 @@ string_match_unit_1133,bench_beats_per_cycle,1
 string_match_unit_1133,bench_collide_beats_per_cycle,1
 string_match_unit_1133,bench_latency_cycles,10
 string_match_unit_1133,bench_records_beats_per_cycle,1
-string_match_unit_1133,cell_area_um2,6478.49
+string_match_unit_1133,cell_area_um2,6500.71
 string_match_unit_1133,core_area_um2,215405
 string_match_unit_1133,die_area_um2,218240
 string_match_unit_1133,excepted_endpoints,564
 string_match_unit_1133,exceptions,26
-string_match_unit_1133,hold_slack_ns,0.00679
+string_match_unit_1133,hold_slack_ns,0.006928
 string_match_unit_1133,max_delays_ns,0.882
 string_match_unit_1133,period_ns,0.882
-string_match_unit_1133,power_mw,269.028
-string_match_unit_1133,setup_slack_ns,0.017279
-string_match_unit_1133,synth_cells,21755
+string_match_unit_1133,power_mw,269.391
+string_match_unit_1133,setup_slack_ns,0.019591
+string_match_unit_1133,synth_cells,21983
 string_match_unit_1133,throughput_gbps,290.249
-string_match_unit_1133,timed_endpoints,55878
-string_match_unit_1133,wire_length_um,587909
+string_match_unit_1133,timed_endpoints,55882
+string_match_unit_1133,wire_length_um,599058
