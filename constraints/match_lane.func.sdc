@@ -65,7 +65,7 @@ set_input_delay  {*}$core -min 0   [get_ports class_table*]
 
 # Carry across lanes
 set_input_delay  {*}$core -max 560 [get_ports carry_in*]
-set_input_delay  {*}$core -min 74  [get_ports carry_in*]
+set_input_delay  {*}$core -min 66  [get_ports carry_in*]
 set_output_delay {*}$core -max 500 [get_ports end_state*]
 set_output_delay {*}$core -min 0   [get_ports end_state*]
 

@@ -290,20 +290,21 @@ budgets of release 1.3 are therefore the least D over every top that was
 built on a lane of release 1.3's flow, taken back to a minimum of 0 (D at
 a minimum B reads D at 0 less B), less the top's routed hold margin of
 12 ps, and checked again on the final build. The least D of each build is
-given below in ps (runs/release_1_3.rst; T44 in runs/reset_and_banks.rst).
-Run T44's flat ``carry_in`` paths bring that budget to 74 ps.
+given below in ps (runs/release_1_3.rst; T44 in runs/reset_and_banks.rst,
+T45 in runs/ring_reset.rst). Run T45's flat ``carry_in`` paths bring that
+budget to 66 ps.
 
-===============  =====  =====  =====  =====  =====  =====  =====  ======
-Input group      T27b   T29    T30    T31    T33    T35    T44    Budget
-===============  =====  =====  =====  =====  =====  =====  =====  ======
-``command``      12.0   14.9   5.4    12.1   20.3   21.6   8.6    0
-``hold``         46.5   60.4   80.9   46.2   57.2   42.3   70.5   30
-``rst``          29.1   6.3    54.1   36.6   34.8   37.4   30.5   0
-``wr_data``      33.3   30.8   27.2   33.0   33.2   30.1   29.3   15
-``class_table``  5.1    3.8    -0.9   4.1    -0.6   7.7    4.6    0
-``carry_in``     110.8  100.0  116.4  117.3  109.9  110.5  86.3   74
-``scan_in``      -6.9   -5.9   -6.2   -5.5   -5.0   -4.0   -9.4   0
-===============  =====  =====  =====  =====  =====  =====  =====  ======
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ======
+Input group      T27b   T29    T30    T31    T33    T35    T44    T45    Budget
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ======
+``command``      12.0   14.9   5.4    12.1   20.3   21.6   8.6    15.1   0
+``hold``         46.5   60.4   80.9   46.2   57.2   42.3   70.5   61.6   30
+``rst``          29.1   6.3    54.1   36.6   34.8   37.4   30.5   30.0   0
+``wr_data``      33.3   30.8   27.2   33.0   33.2   30.1   29.3   28.8   15
+``class_table``  5.1    3.8    -0.9   4.1    -0.6   7.7    4.6    1.9    0
+``carry_in``     110.8  100.0  116.4  117.3  109.9  110.5  86.3   78.6   66
+``scan_in``      -6.9   -5.9   -6.2   -5.5   -5.0   -4.0   -9.4   -13.4  0
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ======
 
 The derivation is rerun with ``make lane-hold-budgets``. It runs the
 twenty-four sessions of ``scripts/derive_hold_budgets.tcl`` (flat and lane
