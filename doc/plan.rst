@@ -249,6 +249,10 @@ estimate of about 210,000; no cell was added to reach the estimate. Most of
 the top's growth from synthesis to routing is hold cells on the port paths,
 bus bits and scan links: 9,169 on run T23 against 24,215 on run T17
 (runs/top_clock.rst), which the requirements' estimate counted in the top.
+After the hold-buffer recovery of section 14 the working build (lane run
+L21, top run T45) places 156,571 standard-cell instances, 36,731 at the top
+and 14,980 in each lane as the sign-off command's placement figures count
+them, and 32 SRAMs.
 
 8 Floorplan
 ===========

@@ -172,6 +172,7 @@ T42    top    setup repair at 0.882 ns on the routes, not kept    n/k    n/k    
 T43    top    Vt stage and timing ECO on the hand-off parasitics  4,384  278    see below
 L21    lane   banks' checks raised 10%, RTL of 76b7123            487    3      52.7%
 T44    top    reset repairs of the RTL, over lane L21             4,357  207    see below
+T45    top    ring side held at the first edge after a reset      4,335  781    see below
 =====  =====  ==================================================  =====  =====  ===========
 
 The unit holds 6,834 hold cells on runs L18 and T40 (4,338 and 8 x 312)
@@ -181,7 +182,8 @@ the lane's (6.3% and 0.1% on release 1.2). Runs L20 and T43 hold 6,632
 hold cells (4,384 and 8 x 281) and 326 SLVT cells (278 and 8 x 6): 0.8% of
 the top's cells and 0.04% of the lane's. Runs L21 and T44
 (reset_and_banks.rst) hold 8,253 hold cells (4,357 and 8 x 487) and 231
-SLVT cells (207 and 8 x 3).
+SLVT cells (207 and 8 x 3). Runs L21 and T45 (ring_reset.rst) hold 8,231
+hold cells (4,335 and 8 x 487) and 805 SLVT cells (781 and 8 x 3).
 
 2 Sign-off runs
 ===============
@@ -225,6 +227,9 @@ top    T43, --release, 0.937 ns, again      SIGNOFF PASS, 32 checks             
 lane   L21, --record, both grades           FAIL: bench, gatesim, coverage, mutants     reset_and_banks
 lane   L21, both grades                     OPEN, 26 checks passed each                 reset_and_banks
 top    T44, --record, both grades           OPEN, 26 checks passed each                 reset_and_banks
+lane   L21, both grades, new unit bench     SIGNOFF PASS, 30 checks each                ring_reset
+top    T45, --record, both grades           SIGNOFF PASS, 31 checks each                ring_reset
+lane   L21, carry_in budget 66 ps, both     SIGNOFF PASS, 30 checks each                ring_reset
 =====  ===================================  ==========================================  ======================
 
 The figures of both runs are in signoff.csv, which the record check of the

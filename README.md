@@ -24,80 +24,81 @@ operations, result layouts, ordering rules) and [doc/plan.rst](doc/plan.rst)
 ## Status
 
 **Release 1.2 (commit d7f8d93) stays the released set.** The working
-build is lane run L21 and top run T44, built at commit 2f036e3 and again,
-with the same routed DEF files, at the flow and constraints of commit
-eae4b1b. The figures below come from that build and the records of
-commit 626954f (`runs/reset_and_banks.rst`). It carries two repairs of
-the RTL (commit 76b7123), each with a directed test of the top
-development bench that fails on the RTL before it
-(`doc/design_review.rst`, L5 and L6):
+build is lane run L21 and top run T45, built at commit 6862b41; the lane
+built again under the constraints of commit 9451706 gives the same routed
+DEF and views. The figures below come from that build at commit 9451706, whose
+sign-off runs and checks are recorded in `runs/ring_reset.rst`. Its RTL carries three repairs,
+each with a directed test that fails on the RTL before it
+(`doc/design_review.rst`, L5, L6 and L9):
 
 - `issue_ready`, `result_valid` and `match_valid` are low from the edge at
   which the core enters reset, so no transfer takes place at the next
   edge, which clears the queues (interface datasheet, section 8.1);
 - the core takes class tables during a core reset, so the first operation
   after it uses the newest table that the ring side holds (section 7.2;
-  `doc/crossings.rst`, section 5.2).
+  `doc/crossings.rst`, section 5.2);
+- the ring side is not idle at the first `ring_clk` edge after a ring
+  reset, so an acknowledge that was still in its synchronizer at the reset
+  edge can no longer end a later request and lose a table update
+  (`doc/crossings.rst`, section 5.1; crossing bench case
+  `short_ring_reset`, which fails on commit c54a328 in seeds 1 to 4).
 
-The lane's constraints raise the banks' setup and hold checks by 10%, to
-55 ps, where the earlier derate acted on their delays alone (L8), and
-every project STA session now times the registers behind clock gates in
-mode shift and fails on a register that it leaves untimed (L7). Release
-1.2 and the release 1.3 candidate (lane run L20, top run T43) have the two
-faults of the RTL.
+**Both levels read SIGNOFF PASS at both grades on this build**, in whole
+runs of the sign-off command with the locked unit bench: the lane 30
+checks at 0.937 ns and at 0.882 ns, the top 31 at each grade with
+`--record`. The unit bench, its runs on both netlists, coverage (100% of
+lines and branches) and the mutant check (30 of 30 and 20 of 20 at the
+top, 30 of 30 and 19 of 20 at the lane) pass at both levels. The lane's
+sign-off ran again at both grades after its `carry_in` hold budget went
+from 74 to 66 ps (SIGNOFF PASS again, 30 checks at each grade). The unit is still not signed off in full,
+for the two items of the plan in `signoff/pending`: design review R8 and
+the clock trunk's 200 ps (below). Every other project check passes:
+flat timing at both grades, the hold census, the lane's hold budgets,
+the four-state reset check, scan shift through every chain, the crossing
+bench, floorplan, SLVT share, channels and the hand-off set timed on its
+own (24 slacks within 0.2 ps of the sign-off runs at each grade);
+`make clock-skew` fails on R8 alone.
 
-**No level reads SIGNOFF PASS on this build.** Each whole sign-off run
-ends SIGNOFF OPEN, at both grades: the lane with 26 checks passed, the top
-with 26 passed. The open items are the unit bench's (bench, gatesim,
-coverage, mutants) and, at the top, the levels check, which reads the
-lane's OPEN verdict. The
-bench under `tb/` is locked, and its monitor holds `result_valid` high
-while `result_ready` is low up to the third edge at which `core_rst_n` is
-sampled low, one edge after the core enters reset, and takes a result at
-that edge. The requirements let no port accept a transfer while the logic
-behind it is in reset, so the repaired RTL fails that monitor in one run
-of the random test at each grade (seed 2 at 0.937 ns, seed 1 at
-0.882 ns). The same runs fail on the netlists, and coverage and the mutant
-check, which need every run to pass, are not measured on this build.
-These items stand in `signoff/pending`; the bench's reset exemption needs
-to start one edge earlier. Every other check of the sign-off command
-passes, and so does every project check but `make clock-skew`, which fails
-on R8 as before, and `make handoff-sta`, whose 24 slacks lie within 0.1 ps
-of the sign-off runs but which compares only with a run that reads PASS.
+The table below gives this build beside runs L21 and T44, the previous
+working build, and release 1.2 (slow corner for setup, fast for hold, TT
+for power). Figures marked (est.) rest on the SRAMs' typical-only view,
+derated 10% with its checks raised 10% (`doc/plan.rst` section 9), and are
+estimates.
 
-The table below gives this build beside the release 1.3 candidate and
-release 1.2 (slow corner for setup, fast for hold, TT for power). Figures
-marked (est.) rest on the SRAMs' typical-only view, derated 10% with its
-checks raised 10% (`doc/plan.rst` section 9), and are estimates.
-
-| Figure | Runs L21 / T44, 0.937 ns | 0.882 ns | Release 1.3 candidate, L20 / T43 (0.937 / 0.882 ns) | Release 1.2 (0.937 / 0.882 ns) |
+| Figure | Runs L21 / T45, 0.937 ns | 0.882 ns | Runs L21 / T44 (0.937 / 0.882 ns) | Release 1.2 (0.937 / 0.882 ns) |
 |---|---|---|---|---|
-| Sign-off verdict, lane / top | OPEN (26 passed) / OPEN (26 passed) | OPEN (26) / OPEN (26 passed) | PASS / PASS | PASS / PASS |
-| Lane sign-off setup / hold (est.) | +34.9 / +7.3 ps | +32.6 / +7.3 ps | +51.1 / +6.4 ps; +39.4 / +6.4 ps | +50.0 / +4.9 ps; +20.0 / +4.9 ps |
-| Top sign-off setup / hold, both modes | +58.5 / +6.8 ps | +17.3 / +6.8 ps | +38.4 / +8.2 ps; +10.4 / +8.2 ps | +50.3 / +6.5 ps; +12.3 / +6.5 ps |
-| Flat setup / hold across the hierarchy, both modes (est.) | +38.3 / +6.6 ps | +10.3 / +6.6 ps | +37.7 / +6.9 ps; +9.7 / +6.9 ps | +27.8 / +5.5 ps; +1.6 / +5.5 ps |
-| Hand-off set timed on its own | 24 slacks within 0.1 ps; the target fails on the OPEN verdicts | 24 slacks within 0.1 ps; fails on the OPEN verdicts | within 0.3 ps | within 1.3 / 1.1 ps |
-| Power, workload at TT (est.) | 254.2 mW (lane 30.11 mW) | 269.0 mW (lane 31.88 mW) | 254.0 mW; 268.8 mW | 257.3 mW; 272.2 mW |
+| Sign-off verdict, lane / top | PASS (30) / PASS (31) | PASS (30) / PASS (31) | OPEN / OPEN (locked bench) | PASS / PASS |
+| Lane sign-off setup / hold (est.) | +34.9 / +7.3 ps | +32.6 / +7.3 ps | same lane | +50.0 / +4.9 ps; +20.0 / +4.9 ps |
+| Top sign-off setup / hold, both modes | +47.6 / +6.9 ps | +19.6 / +6.9 ps | +58.5 / +6.8 ps; +17.3 / +6.8 ps | +50.3 / +6.5 ps; +12.3 / +6.5 ps |
+| Flat setup / hold across the hierarchy, both modes (est.) | +40.5 / +7.0 ps | +15.5 / +7.0 ps | +38.3 / +6.6 ps; +10.3 / +6.6 ps | +27.8 / +5.5 ps; +1.6 / +5.5 ps |
+| Hand-off set timed on its own | 24 slacks within 0.2 ps, PASS | 24 slacks within 0.2 ps, PASS | within 0.1 ps, failed on the OPEN verdicts | within 1.3 / 1.1 ps |
+| Unit bench coverage, lines / branches | 100% / 100% | 100% / 100% | not measured | 100% / 100% |
+| Mutants caught, top (all / control) | 30 of 30 / 20 of 20 | same | not judged | met both bars |
+| Power, workload at TT (est.) | 254.6 mW (lane 30.11 mW) | 269.4 mW (lane 31.88 mW) | 254.2 mW; 269.0 mW | 257.3 mW; 272.2 mW |
 | Static drop, lane / top (est.) | 0.47% / 1.09% | 0.50% / 1.15% | 0.47% / 1.09%; 0.50% / 1.15% | 0.40% / 1.10%; 0.42% / 1.16% |
-| Hold cells, top plus eight lanes | 8,253 (top 4,357, lane 487 each) | same layout | 6,632 (4,384, 281 each) | 26,409 (9,169, 2,155 each) |
-| SLVT cells, top / lane | 207 (0.6%) / 3 (0.0%) | same layout | 278 (0.8%) / 6 | 2,589 (6.3%) / 15 (0.1%) |
-| Cell area, lane / top | 2,293.7 / 6,478.5 um2 | same layout | 2,269.9 / 6,497.4 um2 | 2,437 / 6,876 um2 |
-| Lane utilization on its frozen outline | 52.7% | same | 52.6% | 53.6% |
-| Port registers against the mean, slow / typ / fast | 13.1 / 12.9 / 23.9 ps | same clock network | 29.1 / 25.6 / 24.8 ps | 20.7 / 16.5 / 26.3 ps |
-| Worst lane boundary pair (R8), slow / typ / fast | 28.1 / 29.2 / 42.5 ps (open) | same | 22.5 / 33.3 / 47.1 ps | 34.9 / 42.0 / 53.9 ps |
-| Root to a lane's clock pin (plan: 200 ps) | 226 to 231 ps (open) | same | 226 to 232 ps | 226 to 235 ps |
+| Hold cells, top plus eight lanes | 8,231 (top 4,335, lane 487 each) | same layout | 8,253 (4,357, 487 each) | 26,409 (9,169, 2,155 each) |
+| SLVT cells, top / lane | 781 (2.1%) / 3 (0.0%) | same layout | 207 (0.6%) / 3 | 2,589 (6.3%) / 15 (0.1%) |
+| Cell area, lane / top | 2,293.7 / 6,500.7 um2 | same layout | 2,293.7 / 6,478.5 um2 | 2,437 / 6,876 um2 |
+| Placed cells, top / lane | 36,731 / 14,980, 156,571 in all, and 32 SRAMs | same layout | 36,387 / 14,980 | 195,465 in all |
+| Lane utilization on its frozen outline | 52.7% | same | 52.7% | 53.6% |
+| Port registers against the mean, slow / typ / fast | 26.3 / 24.4 / 26.5 ps | same clock network | 13.1 / 12.9 / 23.9 ps | 20.7 / 16.5 / 26.3 ps |
+| Worst lane boundary pair (R8), slow / typ / fast | 30.5 / 38.6 / 51.6 ps (open) | same | 28.1 / 29.2 / 42.5 ps | 34.9 / 42.0 / 53.9 ps |
+| Root to a lane's clock pin (plan: 200 ps) | 225 to 235 ps (open) | same | 226 to 231 ps | 226 to 235 ps |
 
-The lane's setup fell by 16 ps against run L20 on a path that does not
-touch the banks (`table_q[96]` to `scan_out[5]`), since the lane was
-synthesized and placed again. Its hold cells rose from 281 to 487, 191 of
-them on `wr_data`, none on the SRAM inputs; the cause was not traced
-(`runs/reset_and_banks.rst` section 6). The timing ECO on the routed top
-found nothing to mend on run T44.
+The top was synthesized and laid out again for the one new register, and
+no ECO script was written for it. Its worst setup path is the same as on
+run T44 (`result_ready` to a slice read select), 10.9 ps shorter at
+0.937 ns and 2.3 ps longer at 0.882 ns. The new placement brought the
+port registers of the strip further from the mean and widened the R8
+pairs by 2 to 9 ps; its Vt stage left 781 SLVT cells where run T44 had
+207, and the cause was not traced. The lane's `carry_in` pins got 7.9 ps
+less hold slack from the new top, which set their budget to 66 ps
+(`doc/budgets.rst` section 8).
 
 The release 1.3 candidate (lane run L20, top run T43, flow at commit
 d4a4fab) read SIGNOFF PASS at both levels and both grades, with
 `--record` and `--release` (`runs/release_1_3.rst`), but its RTL has the
-two reset faults and it is not released. Its means, which the working
+three faults above and it is not released. Its means, which the working
 build keeps: delay cells (`HB1xp67` to `HB4xp67`, RVT) freed for the hold
 repair alone under a 55 ps setup margin; the lane's hold repaired once, on
 the extraction after the detailed route, and its setup repaired at both
@@ -121,8 +122,8 @@ T26, which is release 1.1's run T23 with 21 cells of logic swapped to SLVT
 by a scripted stage after the detailed route. The figures below come from
 the release build of commit d7f8d93 in a clean clone (runs/release_1_2.rst)
 and from the runs named in each row (`runs/grade_1133.rst`,
-`runs/README.rst`). Release 1.2's RTL has the two reset faults that commit
-76b7123 repairs.
+`runs/README.rst`). Release 1.2's RTL has the three faults that commits
+76b7123 and 6862b41 repair.
 
 **Both levels have SIGNOFF PASS at both grades**, in the whole runs of the
 release build: at 0.937 ns the lane 30 checks and the top 32 (with the
@@ -200,6 +201,11 @@ insertion at the fast corner, 31 ps on run T23 against 52 ps on run T17
 interface and fell by about 360 ps; `doc/integration.rst` section 4 gives
 both releases' insertion at each corner for balancing the core's tree.
 
+- Closed on runs L21 and T45: the three repairs of the RTL above, each
+  with its directed test (the crossing bench now in CI); the locked unit
+  bench, its netlist runs, coverage and mutants at both levels and
+  grades; SIGNOFF PASS at both levels and grades; the lane's `carry_in`
+  hold budget taken to what run T45's flat paths give.
 - Closed in release 1.2: the 1.133 GHz grade on the same layout, both
   levels SIGNOFF PASS in whole runs under the grade's own configurations
   and locked limits, flat timing at 0.882 ns in both modes, the grade's
@@ -241,26 +247,19 @@ both releases' insertion at each corner for balancing the core's tree.
   24 ps (30 ps fast) by themselves and the branches are balanced at the
   slow corner only. The trunk's five stages take 30 to 40 ps each, and the
   router lays it at the default width (`runs/top_clock.rst`, section 5).
-- Open on runs L21 and T44: the unit bench's pending rows at both levels
-  and grades (bench, gatesim, coverage, mutants, and the top's levels
-  check), as above; a change to the locked bench, whose reset exemption
-  starts one edge after the core enters reset, would close them.
-- Noticed and left alone on runs L21 and T44: the crossing bench fails 1
-  of 1,000 seeds (seed 59, case `both_resets`) on the repaired RTL and on
-  commit 0d0dcb0 alike, where a one-cycle ring reset clears a request that
-  the core has just acknowledged and the stale acknowledge then ends the
-  next request before the core takes it, so that update is lost (against
-  `doc/crossings.rst` section 5.1; `runs/reset_and_banks.rst` section 2);
-  the interface datasheet's latency of at most 12 cycles under a load
-  stream (section 9.3) was seen at 12 to 17 cycles, in a scratch bench
-  outside the project's benches, when loads fall on the first beat that
-  an operation reads; `make lane-hold-budgets` proposes raising the
-  `hold`, `rst` and `wr_data` minimums to 58, 18 and 17 ps, and they stay
-  at 30, 0 and 15; the lane's hold cells rose from 281 to 487 for a reason
-  not traced; flat timing's worst setup path is the `result_data[385]`
-  output at +38.3 ps, counted from the hand-off constraints' reference
-  register, where the top's sign-off, with its own, reads every path at
-  +58.5 ps or more (`result_ready` to a slice read select).
+- Not run on runs L21 and T45: sign-off with `--release`, and a whole
+  sign-off in a clean clone; release 1.3 is not cut.
+- Noticed and left alone on runs L21 and T45: the interface datasheet's
+  latency of at most 12 cycles under a load stream (section 9.3) was seen
+  at 12 to 17 cycles, in a scratch bench outside the project's benches,
+  when loads fall on the first beat that an operation reads;
+  `make lane-hold-budgets` proposes raising the `command`, `hold`, `rst`
+  and `wr_data` minimums to 3, 49, 18 and 16 ps, and they stay at 0, 30, 0
+  and 15; the lane's hold cells rose from 281 (run L20) to 487 for a
+  reason not traced; the top's Vt stage left 781 SLVT cells on run T45
+  against 207 on run T44, not traced; the crossing bench's case
+  `short_ring_reset` brings the update 92 to 94 ns after it where the copy
+  request's handshake runs first, 3.5 ns inside the bound of 97.5 ns.
 - Noticed and left alone in the release 1.3 candidate: the routed branch
   balance and the routed repair inside the detailed-route step still read
   the router's own extraction, so the strip's centre branch stands 22 ps
