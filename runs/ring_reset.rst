@@ -179,8 +179,10 @@ grades, its 24 slacks within 0.2 ps of the sign-off runs:
    string_match_unit func fast              hold         6.9       6.9   -0.0
    HANDOFF-STA PASS: 12 slacks within 18.7 ps of the sign-off run
 
-The runs with ``--release``, and a whole sign-off in a clean clone, were
-not made on this build.
+CI (``.ci/run`` with an empty HOME, in a clean clone of commit 9451706)
+passed 11 of 11 steps, the crossing bench among them, in 27 minutes 13
+seconds. The runs with ``--release``, and a whole sign-off in a clean
+clone, were not made on this build.
 
 7 Before and after
 ==================

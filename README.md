@@ -57,7 +57,8 @@ flat timing at both grades, the hold census, the lane's hold budgets,
 the four-state reset check, scan shift through every chain, the crossing
 bench, floorplan, SLVT share, channels and the hand-off set timed on its
 own (24 slacks within 0.2 ps of the sign-off runs at each grade);
-`make clock-skew` fails on R8 alone.
+`make clock-skew` fails on R8 alone. CI (`.ci/run` with an empty HOME,
+in a clean clone of commit 9451706) passed 11 of 11 steps in 27 minutes.
 
 The table below gives this build beside runs L21 and T44, the previous
 working build, and release 1.2 (slow corner for setup, fast for hold, TT
