@@ -222,7 +222,14 @@ falls at the next. That acknowledge is low again within four ``core_clk``
 cycles (3.7 ns) of the reset edge, before the first edge after the reset
 samples it. In both cases the ring side never takes the acknowledge for
 the answer to a later request. This relies on the ``ring_clk`` period being
-more than four ``core_clk`` periods.
+more than four ``core_clk`` periods, and on the limit of interface
+datasheet section 1: ``core_clk`` runs from the ``ring_clk`` edge at which
+``ring_rst_n`` is first sampled low until three ``ring_clk`` cycles later.
+A ``core_clk`` stopped in those cycles can hold an acknowledge raised after
+the reset edge high until the first edge after the reset samples it; the
+ring side then counts itself idle at the second edge, sends a pending
+table, and takes that acknowledge as the answer to it, so the table never
+reaches the core.
 
 The first edge after a reset cannot send a pending table, because the
 reset clears the pending flag and an update sampled at that edge sets it
@@ -301,4 +308,6 @@ ring side idle. A core reset leaves the handshake running. Once the reset
 ends, the copy request is high until a table is taken, and the idle ring
 side always answers it. The pending flag stays set until its table is
 sent. Once both domains are out of reset and the beat sequencer takes a
-waiting table, every update has reached the core within a bounded time.
+waiting table, every update has reached the core within a bounded time,
+provided ``core_clk`` keeps to the limit of interface datasheet section 1
+around each ring reset (section 5.1).

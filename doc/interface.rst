@@ -18,8 +18,10 @@ lane slices of 32 bytes, and byte ``j`` of a beat is carried on bits
 The unit has two clock domains. The core domain (``core_clk``, 1.067 GHz)
 runs the operations. The ring domain (``ring_clk``, 100 MHz, asynchronous to
 the core) loads the class table. Each domain has its own reset. Either
-clock may be stopped and restarted. While ``ring_clk`` is stopped, no table
-update is sent to the core (section 7.2).
+clock may be stopped and restarted. ``core_clk`` must be running from the
+``ring_clk`` edge at which ``ring_rst_n`` is first sampled low until three
+``ring_clk`` cycles later, or a table update may be lost. While
+``ring_clk`` is stopped, no table update is sent to the core (section 7.2).
 
 2 Ports
 =======
@@ -254,7 +256,8 @@ An operation accepted before a table update takes effect may use the old or
 the new table, depending on whether it started before the update was seen.
 An operation accepted 40 ``core_clk`` cycles plus 6 ``ring_clk`` cycles
 after the ``ring_clk`` edge that samples a table's ``ring_update`` uses that
-table or a later one, if from that edge on the ring domain was not reset and
+table or a later one, if from that edge on the ring domain was not reset,
+``core_clk`` was kept to the limit of section 1 around every ring reset, and
 either no beat was in flight or ``result_ready`` stayed high with no read
 starved (section 9.3). Operations that read classes or the delimiter should
 therefore not be issued during that window when the outcome matters.
