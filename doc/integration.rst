@@ -109,16 +109,15 @@ interface: release 1.1 clocks its registers about 360 ps earlier than
 release 1.0 at the slow corner, so the core's tree must be balanced to the
 new figures. Release 1.2 keeps release 1.1's clock network, so its
 latency is release 1.1's, in both grades: the insertion does not depend on
-the period. Release 1.3 keeps the same distribution, with the centre
-branch aimed 8 ps late at the slow corner and a new lane tree; its
-``core_clk`` insertion is within 8 ps of release 1.2's, and its
-``ring_clk`` tree, built anew, about 14 ps later at the slow corner. The
-table below gives the insertion delay from the pin to the registers,
-midway between the early and late arrivals, from ``make clock-skew`` with
-the hand-off parasitics (release 1.0 on run T17, release 1.1 on run T23,
-release 1.2 on run T26, release 1.3 on runs L20 and T43, and the working
-build with the repaired RTL on runs L21 and T44, whose top was synthesized
-and laid out again, runs/reset_and_banks.rst).
+the period. The working build, lane run L21 and top run T45, keeps the same
+distribution, with the centre branch aimed 8 ps late at the slow corner and
+a new lane tree. At the slow corner its ``core_clk`` insertion is 12 to
+14 ps earlier than release 1.2's, and its ``ring_clk`` tree, built anew,
+about 34 ps later. The table below gives the insertion delay from the pin
+to the registers, midway between the early and late arrivals, from ``make
+clock-skew`` with the hand-off parasitics (release 1.0 on run T17, release
+1.1 on run T23, release 1.2 on run T26, the working build on runs L21 and
+T45).
 
 ==============  =====================  =======  ==========  ==========  ==========
 Clock           Sinks                  Build    Slow (ps)   Typ. (ps)   Fast (ps)
@@ -126,29 +125,27 @@ Clock           Sinks                  Build    Slow (ps)   Typ. (ps)   Fast (ps
 ``core_clk``    top registers, mean    1.0      856.6       646.4       524.6
 ``core_clk``    top registers, mean    1.1      489.0       376.7       311.9
 ``core_clk``    top registers, mean    1.2      489.0       376.7       311.9
-``core_clk``    top registers, mean    1.3      496.2       382.0       316.0
-``core_clk``    top registers, mean    T44      477.2       367.9       305.0
+``core_clk``    top registers, mean    T45      477.2       368.0       305.1
 ``core_clk``    lane registers, mean   1.0      845.6       638.0       518.3
 ``core_clk``    lane registers, mean   1.1      494.9       383.1       319.4
 ``core_clk``    lane registers, mean   1.2      494.9       383.1       319.4
-``core_clk``    lane registers, mean   1.3      495.7       383.9       320.1
-``core_clk``    lane registers, mean   T44      481.7       376.0       315.5
+``core_clk``    lane registers, mean   T45      481.2       375.7       315.2
 ``ring_clk``    registers, mean        1.0      350.3       264.0       213.7
 ``ring_clk``    registers, mean        1.1      277.7       214.7       177.7
 ``ring_clk``    registers, mean        1.2      277.7       214.7       177.7
-``ring_clk``    registers, mean        1.3      291.7       224.0       184.4
-``ring_clk``    registers, mean        T44      311.3       236.3       193.1
+``ring_clk``    registers, mean        T45      311.7       239.4       197.2
 ==============  =====================  =======  ==========  ==========  ==========
 
 The hand-off timing views (``string_match_unit_CORNER.lib``) carry the
 insertion at the ``core_clk`` pin as its clock-tree arcs. The port budgets
 of the constraints count from the mean arrival at the top's own registers,
 so the core's registers that face the unit's ports should be clocked in
-line with that mean. On runs T23 and T26 the registers on port paths stand
-within 26.3 ps of it at every corner (14.6 ps on run T17), and on run T43
-within 29.1, 25.6 and 24.8 ps at the slow, typical and fast corners,
-against the limit of 30 ps (25.7, 20.7 and 27.9 ps on the earlier
-candidate, run T40). On run T44 they stand within 13.1, 12.9 and 23.9 ps.
+line with that mean. On release 1.2 (run T26) the top registers on port
+paths stand within 26.3 ps of it at every corner. On the working build (run
+T45) the 10,400 ``core_clk`` registers on port paths stand within 26.3,
+24.4 and 26.5 ps of it at the slow, typical and fast corners, and the 275
+``ring_clk`` registers on port paths within 7.5, 7.3 and 7.2 ps, against
+the limit of 30 ps.
 
 5 Budgets at the ports
 ======================
@@ -219,9 +216,9 @@ Static drop, lane      0.40% (1.0%)        0.42% (1.0%)
 Static drop, in all    1.50%               1.58%
 =====================  ==================  ==================
 
-The table gives release 1.2. The release 1.3 candidate (runs L20 and T43,
-runs/release_1_3.rst) draws 254.0 mW at the 1067 grade and 268.8 mW at the
-1133 grade, each lane 30.05 and 31.8 mW, with a static drop of 1.09% and
+The table gives release 1.2. The working build (runs L21 and T45,
+runs/ring_reset.rst) draws 254.56 mW at the 1067 grade and 269.39 mW at the
+1133 grade, each lane 30.11 and 31.88 mW, with a static drop of 1.09% and
 1.15% at the top and 0.47% and 0.50% in the lane.
 
 Both stay within the 3% of the requirements.

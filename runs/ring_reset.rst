@@ -211,3 +211,38 @@ Lane ``carry_in`` hold budget      74 ps                   66 ps
 The new placement of the top moved the strip's port registers and the
 boundary pairs, and its Vt stage left more SLVT cells; neither cause was
 traced. The RTL change itself is one register in the ring domain.
+
+8 Clock insertion for the integration notes
+===========================================
+
+The layout was built again from commit b7bc9fe on another machine of the
+same kind (``make THREADS=8 lane-gds lane-views top-gds``, 7 minutes). The
+DEFs equal runs L21 and T45 (md5 ``3959c5ce...`` for the lane,
+``0ce6b5a4...`` for the top). ``make clock-skew`` on them, with the hand-off
+parasitics, gave the insertion rows of doc/integration.rst section 4
+(mean, least and latest arrival, in ps, and the count of sinks):
+
+.. code-block:: text
+
+   Insertion delay (slow), ps: mean (min max) count
+     core_clk  lanes  registers   481.2 ( 465.1  498.9) 22336
+     core_clk  top    registers   477.2 ( 459.0  503.7) 10712
+     core_clk  top    banks       378.8 ( 372.4  389.0)    32
+     ring_clk  top    registers   311.7 ( 304.2  314.7)   417
+   Insertion delay (typical), ps: mean (min max) count
+     core_clk  lanes  registers   375.7 ( 365.5  392.2) 22336
+     core_clk  top    registers   368.0 ( 351.4  392.6) 10712
+     ring_clk  top    registers   239.4 ( 232.2  242.1)   417
+   Insertion delay (fast), ps: mean (min max) count
+     core_clk  lanes  registers   315.2 ( 306.5  331.1) 22336
+     core_clk  top    registers   305.1 ( 277.4  327.4) 10712
+     ring_clk  top    registers   197.2 ( 190.0  199.7)   417
+   core_clk  mean  477.2 over 10712 registers, 10400 on port paths from  -18.2 to  +26.3 (limit 30)
+   ring_clk  mean  311.7 over   417 registers,   275 on port paths from   -7.5 to   +1.2 (limit 30)
+   SKEW FAIL top slow: port registers within 26.3 ps of the mean (limit 30), lane boundary pairs within 30.5 ps (limit 10)
+   SKEW FAIL top typical: port registers within 24.4 ps of the mean (limit 30), lane boundary pairs within 38.6 ps (limit 10)
+   SKEW FAIL top fast: port registers within 26.5 ps of the mean (limit 30), lane boundary pairs within 51.6 ps (limit 10)
+
+At the typical and fast corners the ``ring_clk`` port registers stand
+from -7.3 to +1.0 and from -7.2 to +1.1 ps of the mean. The verdict fails
+on R8 alone, as in section 5.
