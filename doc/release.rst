@@ -72,7 +72,7 @@ Top's last fixes                   the Vt stage and a new timing ECO stage
 2.2 Sign-off so far
 -------------------
 
-On the working build of runs L20 and T43, one run at a time
+On the candidate's runs L20 and T43, one run at a time
 (runs/release_1_3.rst):
 
 .. code-block:: text
