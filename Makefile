@@ -299,7 +299,7 @@ CI_DIR           := build/ci
 CI_THREADS       ?= 4
 CI_STEPS         := ci-constraints ci-lane-place ci-equiv ci-early-lane ci-early-top \
                     ci-floorplan-lane ci-floorplan-top ci-bench-top ci-bench-lane ci-lane-unit \
-                    ci-crossing
+                    ci-top-dev-bench ci-crossing
 
 LANE_PLACE_ODB   := $(LANE_RESULTS)/3_place.odb
 LANE_PLACE_DEF   := $(LANE_DIR)/$(LANE)_place.def
@@ -308,7 +308,7 @@ LANE_MACRO_LIBS   = $(foreach macro,$(LANE_MACROS),$(abspath $(PLATFORM_DIR))/li
 CI_LANE_VIEWS    := $(CI_DIR)/lane_views
 CI_TOP_DEF       := $(CI_DIR)/string_match_unit_place.def
 
-.PHONY: ci ci-constraints ci-bench ci-bench-top ci-bench-lane ci-lane-unit ci-lane-place ci-equiv ci-early ci-early-lane \
+.PHONY: ci ci-constraints ci-bench ci-bench-top ci-bench-lane ci-lane-unit ci-top-dev-bench ci-lane-place ci-equiv ci-early ci-early-lane \
         ci-early-top ci-floorplan ci-floorplan-lane ci-floorplan-top ci-top-synth ci-top-place \
         ci-top-flow lane-check-placement
 
@@ -354,6 +354,14 @@ ci-lane-unit: lane-unit
 .PHONY: lane-unit
 lane-unit:
 	$(MAKE) -C tests/lane lint sim survivors BUILD=$(abspath $(CI_DIR))/lane_unit THREADS=$(THREADS)
+
+# The top's development bench on the RTL, and on the mutants that the unit's
+# bench lets pass
+ci-top-dev-bench: top-dev-bench
+
+.PHONY: top-dev-bench
+top-dev-bench:
+	$(MAKE) -C tests/top sim survivors BUILD=$(abspath $(CI_DIR))/top_rtl
 
 # The class-table crossing bench, four seeds
 ci-crossing: crossing

@@ -711,6 +711,30 @@ module top_tb;
     end
     end_phase("load_then_read", 0.0, 12);
 
+    // Loads to the read register on the banks that the read does not use. A
+    // read waits only for a load on its own bank while both buffer slots are
+    // full, or for a load to its own beat (interface datasheet, section 9.2),
+    // so an operation accepted into the empty unit keeps its 10 cycles.
+    start_phase("other_banks");
+    for (int n = 0; n < 8; n++) begin
+      automatic int rnum  = 16 + 2 * n;
+      automatic int first = $urandom_range(7);
+      automatic int count = n % 2;
+      automatic int beat;
+      wait (ops.size() == 0 && load_stream.size() == 0);
+      wait_cycles(2);
+      for (int k = 0; k < 16; k++) begin
+        do begin
+          beat = $urandom_range(7);
+        end while ((beat - first + BEATS) % 4 <= count);
+        load_stream.push_back(load_entry(rnum, beat, text_beat()));
+      end
+      wait_cycles(3);
+      op_stream.push_back(make_op(2'($urandom_range(2)), rnum, first, count, 1'b0, 8'($urandom()), 1'b0));
+      wait (load_stream.size() == 0);
+    end
+    end_phase("other_banks", 0.0, 10);
+
     // Back-pressure during a load stream
     for (int pass = 0; pass < 3; pass++) begin
       start_phase("backpressure");
