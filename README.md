@@ -58,7 +58,9 @@ the four-state reset check, scan shift through every chain, the crossing
 bench, floorplan, SLVT share, channels and the hand-off set timed on its
 own (24 slacks within 0.2 ps of the sign-off runs at each grade);
 `make clock-skew` fails on R8 alone. CI (`.ci/run` with an empty HOME,
-in a clean clone of commit 9451706) passed 11 of 11 steps in 27 minutes.
+in a clean clone of commit 9451706) passed 11 of 11 steps in 27 minutes,
+and in a clean clone of commit 3dbf40d, with the development bench's step
+added, 12 of 12 in 15 minutes.
 
 The table below gives this build beside runs L21 and T44, the previous
 working build, and release 1.2 (slow corner for setup, fast for hold, TT
@@ -202,6 +204,12 @@ insertion at the fast corner, 31 ps on run T23 against 52 ps on run T17
 interface and fell by about 360 ps; `doc/integration.rst` section 4 gives
 both releases' insertion at each corner for balancing the core's tree.
 
+- Closed after runs L21 and T45, in the benches alone: the beat
+  sequencer's same-beat load check. A one-line fault that makes reads wait
+  on loads to the other beats of their register passed every run of the
+  locked unit bench; phase `other_banks` of the development bench holds an
+  operation under such loads to 10 cycles and fails on it, in CI
+  (`make top-dev-bench`, `runs/top_mutants.rst`). The RTL is unchanged.
 - Closed on runs L21 and T45: the three repairs of the RTL above, each
   with its directed test (the crossing bench now in CI); the locked unit
   bench, its netlist runs, coverage and mutants at both levels and
@@ -250,6 +258,12 @@ both releases' insertion at each corner for balancing the core's tree.
   router lays it at the default width (`runs/top_clock.rst`, section 5).
 - Not run on runs L21 and T45: sign-off with `--release`, and a whole
   sign-off in a clean clone; release 1.3 is not cut.
+- Noticed and left alone with the development bench's phase
+  `other_banks`: the ordering table of the interface datasheet (section
+  9.1) names no row for a load accepted at the same edge as the operation
+  that reads its beat; the unit bench takes it as order free, the plan
+  (section 3.3) has the read wait for the load; the sign-off mutant check
+  does not run the development bench.
 - Noticed and left alone on runs L21 and T45: the interface datasheet's
   latency of at most 12 cycles under a load stream (section 9.3) was seen
   at 12 to 17 cycles, in a scratch bench outside the project's benches,
@@ -347,7 +361,7 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: the constraints' source check, bench, lane flow through placement, equivalence, early sign-off of both levels at both grades, floorplan and scan checks |
+| `make ci` | the test command: the constraints' source check, bench, lane flow through placement, equivalence, early sign-off of both levels at both grades, floorplan and scan checks, the lane's own bench, the top's development bench on the RTL and on its listed faults, the crossing bench |
 | `make lane-gds`, `make lane-views` | the routed lane, its GDS, LEF and per-corner Liberty |
 | `make handoff`, `make views` | the hand-off set in `build/handoff`; the committed copies under `views/` |
 | `make handoff-sta`, `make handoff-faults` | the hand-off set timed on its own against the sign-off runs; six broken copies that it must catch |
@@ -357,7 +371,7 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make lane-hold-budgets` | the lane's input hold budgets, flat timing against the lane alone at every grade, mode and corner, and the check that the budgets in `constraints/grades.toml` stay within the flat paths |
 | `make images` | the layout pictures of both levels and of the top's clock distribution in `doc/images` |
 | `make xcheck`, `make scan-lane`, `make scan-top` | four-state reset check, scan shift through every chain |
-| `make crossing`, `tests/top/run.sh` | the class-table crossing bench (seeds 1 to 4, in CI); the top development bench |
+| `make crossing`, `make top-dev-bench` | the class-table crossing bench (seeds 1 to 4, in CI); the top's development bench on the RTL and on each fault in `tests/top/mutants`, which it must fail (in CI; `tests/top/run.sh` runs it alone) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command, the hand-off set and its timing, and the scripts above (main grade) |
 | `make signoff-1133` | the 1.133 GHz grade on the same build: both levels' sign-off under `signoff/*_1133.toml`, the hand-off timing, flat timing and the clock report at that grade |
 | `make constraints`, `make constraints-check` | both grades' constraints, the lane's port table and the grade's design description from `constraints/grades.toml` and `constraints/source`; the check that the committed files are what they write |
